@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again by a second reading of the plan. Each row below is a fault shown by a
+failing case, the fix that the specification now carries, and the test or
+run that covers it. Bench runs are named by their plusargs, and cases by
+their folder under ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One segment over a whole 640 by 480 frame needs about 186 bits of
+       exact sums. A field that saturates alone while its divisor keeps
+       counting moves the centroid, at weight 200 from x = 319.5 to 70.
+     - high
+     - Weights of 2 bits, and saturation by groups: the weight, disparity
+       and centroid sums stop together at the weight cap, and each gradient
+       sum stops with its count (specification, section Plane sums).
+     - case ``saturate`` (640 by 40, one segment, weight 3) in
+       ``test=cases``
+   * - R2
+     - A segment with no weight gets a 0/0 plane, and the pixels of a wholly
+       occluded segment take a phantom near plane.
+     - high
+     - The solver marks such a plane invalid and gives a zero slope where a
+       gradient has no samples. Occluded pixels accept candidates of any
+       segment below their occluder.
+     - case ``noplane``
+   * - R3
+     - A ring reset after the core has seen a request, but before it samples
+       address and data, lets the core write 0 to register 0.
+     - high
+     - The node's holding registers have no reset, and a request is raised
+       only while the synchronized acknowledge is low.
+     - ``test=ring_reset``
+   * - R4
+     - A core reset during a pending write answers an error, then the core
+       performs the held write after the reset, and the next read completes
+       on the stale acknowledge.
+     - high
+     - The core publishes a ready level, low in reset and until it has seen
+       the request low. The node starts an access only while ready is high.
+     - ``test=core_reset``
+   * - R5
+     - With a write lag of 3 and a width of 2, pixel (0, 1) reads column 0
+       of the row above before row 0 has written it.
+     - medium
+     - The input holds each line start until the row spacing has passed, so
+       every width from 1 to 640 is legal.
+     - ``test=narrow`` (cases ``width1``, ``width2``, ``width16``)
+   * - R6
+     - With the row buffers' write lag, pixel 100 with *d* = 1 reads column
+       99 before the current line has written it.
+     - medium
+     - The right-image buffer is written at the input stage, before any
+       read of *x* - *d*.
+     - case ``lrcheck`` (disparities 0, 1 and 2)
+   * - R7
+     - An occluded pixel measured at 12 beside a box at 40 on a background
+       at 20 refuses the true background candidate when its own 12 is the
+       limit.
+     - medium
+     - Pass 1 writes the occluder's disparity into the own-disparity field
+       of an occluded pixel, which never offers it as a candidate.
+     - case ``occluder``
+   * - R8
+     - With a latency of 10 and 8 FIFO entries the input stalls on every
+       round trip, and a frame takes 1,382,400 cycles.
+     - medium
+     - The output FIFO holds the deepest latency plus two entries, and its
+       flops are counted in the size.
+     - ``test=workload``, figure ``frame_cycles``
+   * - R9
+     - Row 1 leaves 330 to 410 vertical tracks in its gaps, and the first
+       plan sent 295 to 362 nets past it before the stream and scan.
+     - high
+     - Reads are captured in the band that faces the read pins, logic sits
+       beside the memories it uses most, and wide datapaths are split by
+       memory word. The floorplan carries a crossing table.
+     - trial global route and its congestion map (runs record)
+   * - R10
+     - 45% by the plan's definition reads 83% as sign-off's
+       ``utilisation_pct``, and 45% as the flow's setting would make a
+       6.94 mm2 core.
+     - medium
+     - The definition is stated, and a project script measures it on the
+       placed and routed database.
+     - floorplan check script
+   * - R11
+     - Nets repaired only to 1.5 ns need an edit each in the stepping ECO,
+       which allows about 1,440 instances, hold fixes included.
+     - medium
+     - Every full run reports the ECO scope at both corners, and the base
+       flow's margins keep it under 3% of the instances.
+     - ECO scope report of every full run
+   * - R12
+     - Adding 3 mW to each SRAM counts its clock power twice and analyses
+       the drop at 72 mW of macro power instead of 30.
+     - low
+     - Power is added only where a macro's own figure is below 3 mW, and
+       the drop record states what was used.
+     - power run, SRAM figures in the drop record
+   * - S1
+     - The node raises a request, and ``rst_n`` alone is pulsed before the
+       acknowledge arrives. The core never acts on the old request and waits
+       for it to fall, while the node waits for an acknowledge.
+     - high
+     - The node watches the synchronized ready while an access is in flight.
+       When ready falls it drops the request and answers an error.
+     - ``test=core_reset``
+   * - S2
+     - Width 4, line *r* paused before its last pixel. The next line may
+       start 51 cycles after line *r* started, but its last pixel then comes
+       4 cycles after line *r*'s last pixel and reads the line before.
+     - medium
+     - The row spacing is timed from the previous line's last accepted beat,
+       with ``max(0, 16 - WIDTH)`` idle cycles.
+     - ``test=narrow`` with source pauses
+   * - S3
+     - Width 64, lines back to back, last pixel at *d* = 63. The next line's
+       column 0 overwrites the right-image entry that the pixel still has to
+       read.
+     - medium
+     - The right-image buffer is addressed circularly by a pointer that
+       advances with every pixel, and read at the pixel's write address
+       minus *d*.
+     - case ``width64``
+   * - S4
+     - A flat segment at 32 below a flat segment at 30 gains a vertical
+       slope of 0.083 from its top line, because a step between segments is
+       counted as a gradient.
+     - medium
+     - A gradient counts only between valid pixels of one segment. Pass 1
+       keeps the row above's segment and class in the sweep memories.
+     - case ``gradient``
+   * - S5
+     - Pass 1 is aborted by a short line, and the following pass 2 reads
+       unsolved sums as planes, with every output line unflagged.
+     - high
+     - Only a pass 1 start of frame restores normal operation. A pass 2
+       without a solved pass 1 is flagged on every line, and its planes read
+       as invalid.
+     - ``test=malformed``
+   * - S6
+     - An occluded pixel at (0, 0) with no candidate takes its segment's
+       plane value of 40, nearer than its occluder at 30.
+     - medium
+     - The occluder limit applies to the plane value too. Where the plane
+       value is not below the occluder, the result is none.
+     - case ``fallback``
