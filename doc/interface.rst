@@ -143,7 +143,7 @@ Input checks
    * - start of frame during a frame
      - The frame in progress is aborted without closing its open output line,
        and the beat starts a new frame.
-   * - start of frame with pass 3 in ``s_axis_tuser[2:1]``
+   * - start of frame with the unused pass code 3 in ``s_axis_tuser[2:1]``
      - The beat is dropped, and any frame in progress is aborted.
    * - beat without start of frame while no frame is active
      - The beat is dropped.
@@ -294,10 +294,11 @@ bytes after the fourth of a run are passed on as they are.
 
 The node answers a request that it has taken with a packet of kind 2 or 3,
 hop count 0, the same address, and in bytes 2 and 3 the register's value for
-a read or zero for a write. It sends the response as soon as the access ends,
+a successful read, or zero for a write and for an error. It sends the response as soon as the access ends,
 on four consecutive cycles after at least one idle cycle. A byte that arrives
-while the node is sending is lost, and so is a request for this node that
-arrives before the previous access has ended.
+while the node is sending is lost, with the rest of its run, and so is a
+request for this node that arrives before the previous access has ended with
+its response.
 
 The response is an error where:
 
@@ -305,7 +306,8 @@ The response is an error where:
 * the core enters reset while the access is in flight;
 * the address is not in the register map;
 * a write goes to a read-only register, or gives ``WIDTH`` or ``HEIGHT`` a
-  value outside its range (the register keeps its value).
+  value outside its range in the register's own bits (the register keeps its
+  value).
 
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -317,9 +319,11 @@ for the acknowledge. The core acts on a synchronized request once, raises the
 acknowledge with the read data and the error flag held, and lowers it when
 the request falls.
 
-The core also drives a ready level. Ready is low during core reset and until
-the core has seen the request low, so a request that was high when the core
-left reset is never acted on. The node starts an access only while the
+The core also drives a ready level. Ready is low during core reset, for at
+least 16 ``clk`` cycles after the core leaves reset, and until the core has
+seen the request low, so a request that was high when the core left reset is
+never acted on. The 16 cycles exceed three ``ring_clk`` periods, so that the
+node's synchronizer sees ready fall even for the shortest core reset. The node starts an access only while the
 synchronized ready is high and answers an error at once otherwise. While an
 access is in flight the node watches ready too: when ready falls the node
 drops its request and answers an error, and the next access works once ready
@@ -441,8 +445,10 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer of their own clock. In ``test_mode`` the synchronizers pass
-the reset ports straight through.
+synchronizer of their own clock, so a reset ends on the second rising edge
+of its clock after its port rises. No port accepts a transfer before the
+reset behind it has ended, and ring bytes that arrive earlier are ignored. In
+``test_mode`` the synchronizers pass the reset ports straight through.
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +461,9 @@ the reset ports straight through.
        to its start. Ring accesses are answered with an error until the core
        is ready.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` low, ring bytes ignored, node idle. The streams run
-       on, with the current settings.
+     - ``ring_out_valid`` low, ring bytes ignored, node idle. A response that
+       was being sent is cut short. The streams run on, with the current
+       settings.
 
 Shared resources
 ----------------
