@@ -170,8 +170,8 @@ Flow control
 * during reset and for two cycles after ``rst_n`` rises;
 * after a pass 1 start of frame has been accepted, while the 512 segment sums
   are cleared (512 cycles);
-* after the last beat of a complete pass 1, until the solve ends (about
-  57,400 cycles);
+* after the last beat of a complete pass 1, until the solve ends (at most
+  47,110 cycles);
 * after a start of frame has been accepted, until the previous frame has
   left the pipeline;
 * at the first beat of every line but the first, until ``max(0, 16 -

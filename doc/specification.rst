@@ -93,8 +93,8 @@ Throughput
 ~~~~~~~~~~
 
 Without back-pressure a 640 by 480 frame takes 3 x 307,200 pixel cycles, 512
-cycles to clear the sums, and 512 x (5 x 20 + 12) = 57,344 cycles for the
-solve, about 979,500 cycles in all against the limit of 1,050,000. The
+cycles to clear the sums, and at most 512 x 92 = 47,104 cycles for the solve,
+about 969,300 cycles in all against the limit of 1,050,000. The
 throughput does not depend on ``ABOVE_WINDOW``.
 
 Validation pass
@@ -225,7 +225,9 @@ Plane solver
 
 Between pass 1 and pass 2 one sequential radix-2 divider, with 16 quotient
 bits, turns the sums of each segment, 0 to 511 in order, into a plane,
-written over the sums in place. Every quotient truncates towards zero.
+written over the sums in place. Every quotient truncates towards zero, and a
+segment with *SW* = 0 gets all five words zero even where it has gradient
+samples.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +255,9 @@ written over the sums in place. Every quotient truncates towards zero.
      - ``u_ram_seg4``, 26:16
 
 A segment with *SW* = 0 gets an invalid plane, with all five words zero. All
-other bits are zero. Each division takes about 20 cycles, and a segment
-about 112 with its reads and writes.
+other bits are zero. Each division takes 18 cycles (load, 16 steps, store),
+and a segment at most 92 with its read. A segment with no weight takes 12
+cycles, and a slope with no samples 2.
 
 The plane value of a valid plane at an image pixel (*x*, *y*) is::
 
