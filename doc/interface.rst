@@ -167,7 +167,7 @@ Flow control
 
 ``s_axis_tready`` is low:
 
-* during reset and for two cycles after ``rst_n`` rises;
+* during reset, and for up to four cycles after the reset ends;
 * after a pass 1 start of frame has been accepted, while the 512 segment sums
   are cleared (512 cycles);
 * after the last beat of a complete pass 1, until the solve ends (at most
@@ -175,7 +175,7 @@ Flow control
 * after a start of frame has been accepted, until the previous frame has
   left the pipeline;
 * at the first beat of every line but the first, until ``max(0, 16 -
-  WIDTH)`` cycles have passed since the previous line's last beat;
+  WIDTH)`` idle cycles have passed since the previous line's last beat;
 * while the output FIFO has no room for every pixel in flight.
 
 The output never waits for the input. A 640 by 480 frame takes at most

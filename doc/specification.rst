@@ -82,9 +82,9 @@ Row spacing
 
 The row-above memories are written some cycles after a column is read, so a
 narrow image could read a column of the row above before that row wrote it.
-The input therefore holds the first beat of every line except the first of a
-frame until at least ``max(0, ROW_SPACING - WIDTH)`` cycles have passed since
-the last beat of the previous line was accepted. Any column is then accepted
+The input therefore leaves at least ``max(0, ROW_SPACING - WIDTH)`` idle
+cycles between the last beat of a line and the first beat of the next line
+of the same frame. Any column is then accepted
 at least ``ROW_SPACING`` cycles after the same column of the previous line,
 whatever pauses the source makes. At a width of 16 or more this costs
 nothing.
@@ -376,8 +376,8 @@ Resets
 A reset of the core domain (``rst_n``) alone returns every core register,
 counter and status flag to its reset value, empties the pipeline and the
 output FIFO, and clears ``planes_valid``. Memory contents are kept but not
-used. While ``rst_n`` is low and for the synchronizer's two cycles after it
-rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A register access in
+used. While ``rst_n`` is low and until the reset has ended, ``s_axis_tready``
+and ``m_axis_tvalid`` are low. A register access in
 flight on the ring is answered with an error.
 
 A reset of the ring domain (``ring_rst_n``) alone idles the ring node. The
