@@ -173,7 +173,7 @@ Flow control
 * after the last beat of a complete pass 1, until the solve ends (at most
   47,110 cycles);
 * after a start of frame has been accepted, until the previous frame has
-  left the pipeline;
+  left the pipeline, and for at most four cycles more;
 * at the first beat of every line but the first, until ``max(0, 16 -
   WIDTH)`` idle cycles have passed since the previous line's last beat;
 * while the output FIFO has no room for every pixel in flight.

@@ -167,11 +167,17 @@ module drv_regs (
         logic        bank_clk;
         logic [15:0] bank_value;
 
+        logic        bank_enable;
+
         assign bank_write = write_enable && edge_select && edge_bank == k;
+
+        // the clock also runs in reset, so a reset that began before the
+        // first clock edge still loads the table in simulation
+        assign bank_enable = bank_write || !rst_n;
 
         drv_clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      (bank_write),
+            .enable      (bank_enable),
             .test_enable (scan_en),
             .gated_clk   (bank_clk)
         );
