@@ -25,7 +25,7 @@ Parameters and number formats
      - Value
      - Meaning
    * - ``ABOVE_WINDOW``
-     - 3 (1 to 5)
+     - 5 (1 to 5)
      - row-above candidate window in pixels
    * - ``ROW_SPACING``
      - 16 cycles
@@ -45,7 +45,9 @@ are unsigned with 6 fractional bits. ``clamp(v)`` limits a value to the range
 0 to 16383. ``v >> n`` on a signed value is an arithmetic shift, which rounds
 towards minus infinity. ``sat(v)`` limits a confidence to the range 0 to 15.
 
-The row-above window covers the offsets *j* from
+The window was planned at 3 and set to 5 after the first synthesis, because
+the block came out well under its planned size at every window (the runs
+record gives the counts). The row-above window covers the offsets *j* from
 ``-floor((ABOVE_WINDOW-1)/2)`` to ``floor(ABOVE_WINDOW/2)``, so a window of 3
 covers -1, 0 and 1, and a window of 2 covers 0 and 1.
 

@@ -30,7 +30,7 @@ module drv_top (
   output logic [8:0]  scan_out
 );
 
-  localparam int ABOVE_WINDOW = 3;
+  localparam int ABOVE_WINDOW = 5;
 
   // the sweep is the deepest unit, nine cycles from the pixel bus to the result bus
   localparam int PIPE_LATENCY = 9;

@@ -11,6 +11,7 @@ sys.path.insert(0, str(CASES.parents[1] / "model"))
 import drv_model as drv  # noqa: E402
 
 MAX_PIXELS = 30000
+ABOVE_WINDOW = 5
 FLAT_TABLE = (0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF)
 
 
@@ -27,7 +28,7 @@ def emit(name, width, height, writes, words):
         raise ValueError(f"case {name} has {width * height} pixels")
     if len(words) != width * height:
         raise ValueError(f"case {name} has {len(words)} words for {width} x {height}")
-    model = drv.DrvModel()
+    model = drv.DrvModel(ABOVE_WINDOW)
     settings = [(drv.WIDTH_ADDRESS, width), (drv.HEIGHT_ADDRESS, height)] + writes
     for address, value in settings:
         if not model.write(address, value):
@@ -415,7 +416,7 @@ def case_window():
 
 
 def workload():
-    model = drv.DrvModel()
+    model = drv.DrvModel(ABOVE_WINDOW)
     passes = model.run_frame(drv.workload())
     lines = []
     for words in passes:
