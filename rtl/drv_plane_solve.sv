@@ -127,7 +127,11 @@ module drv_plane_solve (
           field <= 3'd0;
         end
         LOAD: begin
-          state <= skip ? STORE : DIVIDE;
+          if (skip) begin
+            state <= STORE;
+          end else begin
+            state <= DIVIDE;
+          end
           step <= 4'd0;
         end
         DIVIDE: begin

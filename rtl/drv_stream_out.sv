@@ -77,11 +77,23 @@ module drv_stream_out #(
     end
   end
 
+  // line end and user bits are reset, so that no control output is unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
+    end else if (from_store) begin
+      {m_axis_tlast, m_axis_tuser} <= store[read_pointer][68:64];
+    end else if (bypass) begin
+      {m_axis_tlast, m_axis_tuser} <= {res_last, res_user};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_store) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= store[read_pointer];
+      m_axis_tdata <= store[read_pointer][63:0];
     end else if (bypass) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= {res_last, res_user, res_data};
+      m_axis_tdata <= res_data;
     end
   end
 

@@ -101,9 +101,9 @@ module drv_sweep #(
   logic [ABOVE_WINDOW-1:0] above_same;
   logic [3:0]        vertical_cost;
 
-  candidate_t        candidates [SLOTS];
-  candidate_t        slots [SLOTS];
-  candidate_t        group [2];
+  candidate_t [SLOTS-1:0] candidates;
+  candidate_t [SLOTS-1:0] slots;
+  candidate_t [1:0]       group;
   candidate_t        best;
 
   logic [8:0]        previous_segment;
@@ -243,27 +243,24 @@ module drv_sweep #(
   end
 
   // stage 5: admission, in order of priority
-  always_comb begin
-    slots = '{default: '0};
+  logic own_admitted;
+  logic forward_admitted;
 
-    slots[0].admitted = pipe_data[5][10:9] == 2'd0 && pipe_data[5][22:19] != '0;
-    slots[0].confidence = pipe_data[5][22:19];
-    slots[0].source = 2'd0;
-    slots[0].disparity = limit[5];
+  assign own_admitted = pipe_data[5][10:9] == 2'd0 && pipe_data[5][22:19] != '0;
+  assign forward_admitted = pipe_user[5][2] && pipe_data[5][50:49] != 2'd3 && pipe_data[5][48:45] != '0
+                            && (!occluded[5] || pipe_data[5][44:31] < limit[5]);
+  assign slots[0] = {own_admitted, pipe_data[5][22:19], 2'd0, limit[5]};
+  assign slots[1] = {forward_admitted, pipe_data[5][48:45], pipe_data[5][50:49], pipe_data[5][44:31]};
 
-    slots[1].admitted = pipe_user[5][2] && pipe_data[5][50:49] != 2'd3 && pipe_data[5][48:45] != '0
-                        && (!occluded[5] || pipe_data[5][44:31] < limit[5]);
-    slots[1].confidence = pipe_data[5][48:45];
-    slots[1].source = pipe_data[5][50:49];
-    slots[1].disparity = pipe_data[5][44:31];
+  for (genvar k = 0; k < ABOVE_WINDOW; k++) begin : g_slot
+    logic admitted;
 
-    for (int k = 0; k < ABOVE_WINDOW; k++) begin
-      slots[k+2].admitted = above_confidence[k] != '0
-                            && (occluded[5] ? above_disparity[k] < limit[5] : above_same[k]);
-      slots[k+2].confidence = above_confidence[k];
-      slots[k+2].source = 2'd1;
-      slots[k+2].disparity = above_disparity[k];
-    end
+    assign admitted = above_confidence[k] != '0 && (occluded[5] ? above_disparity[k] < limit[5] : above_same[k]);
+    assign slots[k+2] = {admitted, above_confidence[k], 2'd1, above_disparity[k]};
+  end
+
+  for (genvar k = ABOVE_WINDOW + 2; k < SLOTS; k++) begin : g_unused_slot
+    assign slots[k] = '0;
   end
 
   // the left neighbour is the previous pixel at every stage
