@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF := signoff run signoff/drv.toml
+
+.PHONY: all ci model-test cases bench coverage early reset-xcheck clean
+
+all: place
+
+include flow/flow.mk
+
+# what continuous integration runs
+ci: model-test reset-xcheck bench place check-floorplan early
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 tests/cases/generate.py
+
+bench:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage -j 8
+
+early: $(FLOW_BUILD)/place.odb
+	$(SIGNOFF) --early $(FLOW_BUILD)/place.odb --out build/signoff/early -j 8
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,2 @@
+set ::drv_mode shift
+source [file join [file dirname [info script]] drv.sdc]

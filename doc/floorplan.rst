@@ -1,0 +1,542 @@
+Floorplan
+=========
+
+This document describes the physical plan of ``drv_top`` from synthesis
+through global placement: the outline, the SRAM rows, the pins, the power
+grid, the nets that cross the macro rows, and the flow stages that build it.
+The floorplan stage computes every figure below from the synthesized netlist,
+so the tables give the values of the current netlist and the rules that
+produce them.
+
+Outline
+-------
+
+The core is sized so that the standard cells of the routed block fill 45% of
+the core area outside the macro footprints. Taps count as cells, fill and
+decap do not. The routed cell area is taken as the synthesized cell area
+times a growth allowance of 1.35, which covers taps, scan flops, timing
+repair and the clock tree. On the current netlist the taps add 4% and the
+scan flops 17% before placement, and timing-driven placement adds 3% more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - synthesized cell area
+     - 206,746 um2 (24,421 cells)
+   * - growth allowance
+     - 1.35
+   * - cell area at 45%
+     - 620,240 um2 of free core
+   * - macro area
+     - 2,601,589 um2 (ten SRAMs)
+   * - core
+     - 2,200.6 x 1,466.1 um
+   * - die
+     - 2,231.9 x 1,498.7 um
+   * - aspect ratio
+     - 1.50
+
+The core would be square to an aspect ratio of 1.3, but the north macro row
+holds four SRAMs, 2,049 um of macros and three gaps of at least 50 um, so the
+core width is 2,200.6 um and the height follows from the area. The aspect
+ratio comes back to 1.3 only with a netlist of about 0.36 mm2 of synthesized
+cells. The core starts 15.64 um from the die edge in x and 16.32 um in y, a
+multiple of the site width and of the row height, so that cell pins stay on
+the routing tracks. The die margin also carries the routes to the macro pins
+that face the core edge.
+
+Macro rows
+----------
+
+The ten SRAMs sit in three rows that span the core width, flush with the core
+edge at both ends, with equal gaps between them. A macro is never rotated,
+only mirrored. Port 0 writes and port 1 reads (the specification, section
+Memories).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Instances, west to east
+     - Orientation
+     - Read pins face
+   * - 1
+     - ``u_ram_rdisp``, ``u_ram_above_int``, ``u_ram_above_disp``
+     - R0
+     - north band (validation)
+   * - 1
+     - ``u_ram_sweep1``
+     - MX
+     - band 1 (sweep engine)
+   * - 2
+     - ``u_ram_sweep0``
+     - MY
+     - band 1 (sweep engine)
+   * - 2
+     - ``u_ram_seg0``
+     - R0
+     - band 1 (sweep engine)
+   * - 2
+     - ``u_ram_seg1``
+     - MY
+     - band 1 (sweep engine)
+   * - 3
+     - ``u_ram_seg2``, ``u_ram_seg3``
+     - R0
+     - band 2 (plane accumulator, solver)
+   * - 3
+     - ``u_ram_seg4``
+     - MY
+     - band 2 (plane accumulator, solver)
+
+The LEF views place the pins as follows, for orientation R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - 1024 x 8
+     - 512 x 32
+   * - upper edge, met4
+     - ``dout1``, ``addr1[2:0]``
+     - ``dout1``, ``addr1[1:0]``, ``clk1``
+   * - lower edge, met4
+     - ``din0``, ``dout0``, ``addr0[2:0]``, ``wmask0``
+     - ``din0``, ``dout0``, ``addr0[1:0]``, ``wmask0``, ``addr1[8:7]``
+   * - west edge, met3, lower half
+     - ``addr0[9:3]``, ``csb0``, ``web0``, ``clk0``
+     - ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``
+   * - east edge, met3
+     - ``addr1[9:3]`` low, ``csb1`` and ``clk1`` high
+     - ``addr1[6:2]`` low, ``csb1`` high
+
+The read port faces the band that reads it. At the west end of a row, R0
+puts the write port's side pins on the die margin. At the east end,
+``u_ram_seg1`` and ``u_ram_seg4`` are mirrored in x (MY) for the same
+result, so that the read address pins on the lower east side face a gap in
+every row. ``u_ram_sweep0`` is mirrored in x as well: it is written from
+above through the gap to its east, and the mirror brings its whole write
+port to that gap, which leaves seven read address pins on the margin.
+``u_ram_sweep1`` is mirrored in y (MX) to turn its read port towards the
+sweep engine.
+
+Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the global
+routing cell, so that the cells along the pin edge keep their capacity. A
+macro lower than its row keeps its bottom edge level with the row. Rows are
+cut 2.72 um around each macro, and row pieces shorter than 14 um are removed,
+since the tap rule would leave them without taps. The SRAM outputs drive
+only the read capture register of their wrapper, which the placer puts beside
+the read pins.
+
+Bands
+-----
+
+The height that the rows leave is shared among four bands by the
+synthesized area of the units that each band holds. The south band has a
+fixed height of 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Units
+   * - north
+     - 60.2 um
+     - ``u_stream_in``, ``u_stream_out``, ``u_pass_ctrl``, ``u_regs``,
+       ``u_ring_node`` at the west end, ``u_validate``
+   * - 1
+     - 68.3 um
+     - ``u_sweep``
+   * - 2
+     - 28.0 um
+     - ``u_plane_accum``, ``u_plane_solve``
+   * - south
+     - 23.3 um
+     - write ports of row 3, scan ports
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Top edge
+     - Gaps
+   * - 1
+     - 1,422.20 um
+     - 50.5 um
+   * - 2
+     - 904.70 um
+     - 75.7 um
+   * - 3
+     - 456.20 um
+     - 75.7 um
+
+Pins
+----
+
+Signal pins are on met2 along the north and south edges and on met3 along the
+west and east edges, at least 2 um apart. Supply pins are the met5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``s_axis_*``
+     - north
+     - from 100 um to 40 um west of the centre
+   * - ``clk``, ``rst_n``
+     - north
+     - 20 um either side of the centre
+   * - ``m_axis_*``
+     - north
+     - from 40 um east of the centre to 100 um from the east end
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
+     - west
+     - north band
+   * - ``ring_out_*``
+     - east
+     - north band
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - 200 um either side of the centre
+
+Power grid
+----------
+
+``VDD`` and ``VSS`` reach the cells over met1 rails, met4 straps and met5
+straps. The met5 straps cross the whole die at one pitch and offset, so that
+the level above continues them, and they are the block's supply pins. Over
+each SRAM they meet the met4 segments of the macro's ``vccd1`` and ``vssd1``
+rings, which join ``VDD`` and ``VSS``. The met4 straps stop 2 um short of
+each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Offset
+   * - met1
+     - horizontal, on the rows
+     - 0.48 um
+     - 2.72 um
+     - rows
+   * - met4
+     - vertical, core only
+     - 1.6 um
+     - 27.14 um
+     - 13.57 um
+   * - met5
+     - horizontal, die edge to die edge
+     - 1.6 um
+     - 27.2 um
+     - 13.6 um
+
+Signals use met1 to met4 only.
+
+Crossings
+---------
+
+The tables count the nets that cross each macro row and use each gap, from
+the LEF pin positions above and the bus widths of the RTL. Constant bits are
+left out. The placer decides where the multiplexers in front of the shared
+memories sit, so the counts assume each multiplexer beside the pins that it
+drives. Global routing congestion is to be compared against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Nets
+     - Count
+   * - 1
+     - write ports of the three 1024 x 8 memories, to the lower edge
+     - 57
+   * - 1
+     - read address bits on the lower east side of the 1024 x 8 memories
+     - 21
+   * - 1
+     - sweep engine writes into the upper write port of ``u_ram_sweep1``
+     - 41
+   * - 1
+     - validation reads of ``u_ram_sweep1`` and its read address
+     - 22
+   * - 1
+     - validation access to ``u_ram_sweep0``
+     - 44
+   * - 1
+     - pixel bus to the sweep engine
+     - 114
+   * - 1
+     - sweep results to the output FIFO
+     - 57
+   * - 1
+     - validation to plane accumulator
+     - 51
+   * - 1
+     - pass control, clocks, resets and scan enable
+     - 21
+   * - 1
+     - total
+     - 428
+   * - 2
+     - ``u_ram_seg0`` and ``u_ram_seg1`` read data to accumulator and solver
+     - 56
+   * - 2
+     - ``u_ram_seg2`` to ``u_ram_seg4`` read data to the plane lookup
+     - 53
+   * - 2
+     - segment read address, before and after the owner multiplexer
+     - 20
+   * - 2
+     - write port of ``u_ram_sweep0``, from validation and sweep engine
+     - 63
+   * - 2
+     - read address bits on the lower side of ``u_ram_sweep0``
+     - 7
+   * - 2
+     - validation to plane accumulator
+     - 51
+   * - 2
+     - pass control, clocks, resets and scan enable
+     - 16
+   * - 2
+     - total
+     - 266
+   * - 3
+     - write ports of ``u_ram_seg2`` to ``u_ram_seg4``, to the lower edge
+     - 89
+   * - 3
+     - read address bits on the lower side and edge of row 3
+     - 21
+   * - 3
+     - scan ports
+     - 20
+   * - 3
+     - total
+     - 130
+
+A gap of width *w* offers about *w*/0.46 met2 and *w*/0.92 met4 tracks, less
+three met4 tracks for each power strap. The die margin beside a row end
+offers 34 met2 and 17 met4 tracks. The nets that only pass a row are shared
+evenly among the gaps of that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Tracks
+     - Pin nets
+     - Passing nets
+     - Use
+   * - row 1, west margin
+     - 51
+     - 19
+     - 0
+     - 37%
+   * - row 1, ``u_ram_rdisp`` to ``u_ram_above_int``
+     - 159
+     - 26
+     - 117
+     - 90%
+   * - row 1, ``u_ram_above_int`` to ``u_ram_above_disp``
+     - 159
+     - 26
+     - 117
+     - 90%
+   * - row 1, ``u_ram_above_disp`` to ``u_ram_sweep1``
+     - 159
+     - 17
+     - 117
+     - 84%
+   * - row 1, east margin
+     - 51
+     - 6
+     - 0
+     - 12%
+   * - row 2, west margin
+     - 51
+     - 7
+     - 0
+     - 14%
+   * - row 2, ``u_ram_sweep0`` to ``u_ram_seg0``
+     - 239
+     - 63
+     - 98
+     - 67%
+   * - row 2, ``u_ram_seg0`` to ``u_ram_seg1``
+     - 239
+     - 15
+     - 98
+     - 47%
+   * - row 2, east margin
+     - 51
+     - 9
+     - 0
+     - 18%
+   * - row 3, west margin
+     - 51
+     - 9
+     - 0
+     - 18%
+   * - row 3, ``u_ram_seg2`` to ``u_ram_seg3``
+     - 239
+     - 76
+     - 10
+     - 36%
+   * - row 3, ``u_ram_seg3`` to ``u_ram_seg4``
+     - 239
+     - 40
+     - 10
+     - 21%
+   * - row 3, east margin
+     - 51
+     - 9
+     - 0
+     - 18%
+
+Routability
+-----------
+
+Global routing on met1 to met4, with a layer adjustment of 0.2, was run on
+placements of the current netlist at three utilization targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Core height
+     - Channels
+     - Overflow
+     - Setup slack at global route
+   * - 45%
+     - 1,466 um
+     - open
+     - 32,709
+     - -2.56 ns
+   * - 36%
+     - 1,537 um
+     - open
+     - 14,390
+     - -5.49 ns
+   * - 30%
+     - 1,608 um
+     - open
+     - 9,996
+     - -7.32 ns
+
+Two thirds of the overflow lies over the macros. The placer puts logic and
+buffers in the gaps between the macros of a row, and a net between two gaps
+of the same row then crosses the macro between them, since the placer's
+wire length model does not see the macro. The bands of the 45% plan are 28
+to 68 um high, too thin to hold the logic without the gaps.
+
+Stages
+------
+
+ORFS runs synthesis only. The later stages are scripts in ``flow/``, each of
+which reads the database of the one before and writes its own, so that any
+stage can be rerun alone. A stage reruns when the content of one of its
+inputs changes. The times are wall-clock times on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+     - Stops on
+     - Time
+   * - macro views
+     - ``flow/macro_views.py``
+     - ``build/flowtmp/*.lib``, ``*.lef``
+     - a view without the expected limits or pins
+     - 1 s
+   * - synthesis
+     - ``flow/config.mk`` (ORFS)
+     - ``build/flow/1_synth.v``
+     - a synthesis error
+     - 55 s
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``build/flow/floorplan.odb``
+     - a constraint warning, an unconstrained endpoint, a macro off the grid,
+       outside the core, overlapping or turned
+     - 6 s
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``build/flow/pdn.odb``
+     - an unconnected supply pin or grid shape
+     - 10 s
+   * - taps
+     - ``flow/tap.tcl``
+     - ``build/flow/tap.odb``
+     - an unconnected supply pin
+     - 4 s
+   * - scan flops
+     - ``flow/scan.tcl``
+     - ``build/flow/scan.odb``
+     - a plan of other than nine chains
+     - 8 s
+   * - global placement
+     - ``flow/place.tcl``
+     - ``build/flow/place.odb``, ``place.png``
+     - an illegal placement, an unconstrained endpoint
+     - 255 s
+
+``scan_replace`` swaps every flop for its scan twin and leaves the scan data
+and enable pins open until the chains are stitched after placement. Those
+pins are the only unconstrained endpoints that the stages accept. The plan
+gives eight chains of up to 577 flops on ``clk`` and one chain on
+``ring_clk``.
+
+``scripts/check_floorplan.tcl`` holds the placed database to these rules:
+the utilization window, the core aspect ratio, the macro orientations, gaps
+and keep-outs, the pin edges and layers, the top signal layer, and the scan
+chain count once the chains are stitched.
+
+Constraints
+-----------
+
+``constraints/drv.sdc`` holds the clocks, port budgets, derates, limits and
+exceptions of every mode. ``constraints/drv_func.sdc`` and
+``constraints/drv_shift.sdc`` name the mode and read it. Without a mode, as in
+the flow, it gives the functional clocks and budgets and leaves ``scan_en``
+and ``test_mode`` free, so that the shift paths are timed and repaired too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Case analysis
+     - Port budgets
+   * - flow
+     - 12.0 ns
+     - 50 ns
+     - none
+     - streams and scan chains 0 to 7, 4.8 ns in and 5.4 ns out; ring and
+       chain 8, 25 ns
+   * - ``func``
+     - 12.0 ns
+     - 50 ns
+     - ``scan_en`` and ``test_mode`` at 0
+     - as in the flow
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - ``scan_en`` and ``test_mode`` at 1
+     - every port 25 ns
+
+Outside the shift mode, ``rst_n`` and ``ring_rst_n`` are asynchronous: their
+paths are bounded by a maximum delay of 12.0 ns, without hold checks. Paths
+between ``clk`` and ``ring_clk`` are bounded likewise in every mode. All
+instances have derates of 5% on cells and nets, early and late, and the
+SRAMs 10%, since their views are typical only.

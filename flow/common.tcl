@@ -1,0 +1,128 @@
+set build build/flow
+set macro_views build/flowtmp
+set netlist $build/orfs/results/sky130hd/drv/base/1_2_yosys.v
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_masters {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set thread_count 8
+
+# floorplan targets
+set target_utilization 0.45
+set growth_allowance 1.35
+set target_aspect 1.3
+set macro_halo 2.72
+set minimum_gap 50.0
+set allowed_orientations {R0 MX MY}
+set top_signal_layer met4
+set pin_layers {met2 met3}
+set scan_chains 9
+
+proc read_cell_views {} {
+    global cell_libs macro_views sram_masters
+    define_corners slow fast
+    read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    foreach master $sram_masters {
+        read_liberty -corner slow $macro_views/$master.lib
+        read_liberty -corner fast $macro_views/$master.lib
+    }
+}
+
+# stops on any warning while the constraints are read, such as a name that matches nothing
+proc read_constraints {} {
+    global platform
+    utl::teeStringBegin
+    set failed [catch {read_sdc constraints/drv.sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "constraints: $message"
+    }
+    if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $log warning]} {
+        error "constraints: $warning"
+    }
+    source $platform/setRC.tcl
+}
+
+# scan inputs that scan_replace left open wait for stitching: they are the
+# only unconstrained endpoints allowed
+proc check_constraints {} {
+    utl::redirectStringBegin
+    set clean [check_setup -verbose]
+    set report [utl::redirectStringEnd]
+    if {$clean} {
+        return
+    }
+
+    set open_scan_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] in {SCD SCE}} {
+                dict set open_scan_pins [string map {\\ ""} [$iterm getName /]] 1
+            }
+        }
+    }
+
+    set section ""
+    set failures 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb section]} {
+            if {![string match "unconstrained endpoint*" $section]} {
+                puts $line
+                incr failures
+            }
+        } elseif {[string match "unconstrained endpoint*" $section] && [regexp {^\s+(\S+)$} $line -> name]} {
+            if {![dict exists $open_scan_pins $name]} {
+                puts "unconstrained endpoint $name"
+                incr failures
+            }
+        }
+    }
+    if {$failures > 0} {
+        error "check_setup found $failures unconstrained or unclocked items"
+    }
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPB$}
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$} -ground
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
+    global_connect
+
+    set missing 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            if {$net eq "NULL" || [$net getName] ne $expected} {
+                incr missing
+                if {$missing <= 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$missing > 0} {
+        error "$missing supply pins are not on VDD or VSS"
+    }
+}
+
+proc report_timing_summary {} {
+    set setup_wns [sta::worst_slack -corner slow -max]
+    set setup_tns [sta::total_negative_slack -corner slow -max]
+    set hold_wns [sta::worst_slack -corner fast -min]
+    set hold_tns [sta::total_negative_slack -corner fast -min]
+    puts [format "timing: setup ss_100C_1v60 wns %.3f tns %.2f, hold ff_n40C_1v95 wns %.3f tns %.2f ns" \
+        $setup_wns $setup_tns $hold_wns $hold_tns]
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+}

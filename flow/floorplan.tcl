@@ -1,0 +1,212 @@
+source flow/common.tcl
+set_thread_count $thread_count
+
+# design
+read_cell_views
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach master $sram_masters {
+    read_lef $macro_views/$master.lef
+}
+read_verilog $netlist
+link_design drv_top
+read_constraints
+check_constraints
+
+# macro rows, north to south, with each macro's orientation
+set macro_rows {
+    {u_ram_rdisp R0 u_ram_above_int R0 u_ram_above_disp R0 u_ram_sweep1 MX}
+    {u_ram_sweep0 MY u_ram_seg0 R0 u_ram_seg1 MY}
+    {u_ram_seg2 R0 u_ram_seg3 R0 u_ram_seg4 MY}
+}
+
+proc macro_size {name} {
+    set master [[[ord::get_db_block] findInst $name/u_sram] getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+set row_widths {}
+set row_heights {}
+foreach row $macro_rows {
+    set width 0.0
+    set height 0.0
+    foreach {name orientation} $row {
+        lassign [macro_size $name] macro_width macro_height
+        set width [expr {$width + $macro_width}]
+        set height [expr {max($height, $macro_height)}]
+    }
+    lappend row_widths $width
+    lappend row_heights $height
+}
+
+# core size
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {$cell_area * $growth_allowance / $target_utilization + $macro_area}]
+set site_width 0.46
+set row_height 2.72
+
+# widen the core where the widest macro row would leave gaps under the
+# minimum, with a site to spare for snapping each macro to the site grid
+set narrowest [expr {sqrt($core_area * $target_aspect)}]
+foreach row $macro_rows width $row_widths {
+    set gaps [expr {[llength $row] / 2 - 1}]
+    set narrowest [expr {max($narrowest, $width + $gaps * ($minimum_gap + $site_width))}]
+}
+set core_width [expr {ceil($narrowest / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "floorplan: cells %.0f um2 x %.2f / %.2f + macros %.0f um2 = core %.0f x %.0f um" \
+    $cell_area $growth_allowance $target_utilization $macro_area $core_width $core_height]
+
+# outline
+# margins on the site and row grids, so that cell pins stay on the routing tracks
+set margin_x 15.64
+set margin_y 16.32
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/make_tracks.tcl
+
+# bands, sized by the cell area of the units that each one holds; the south
+# band holds only the write ports of the bottom row and its buffers
+set band_units {
+    north_band {u_stream_in u_stream_out u_pass_ctrl u_regs u_ring_node u_validate}
+    band_1 {u_sweep}
+    band_2 {u_plane_accum u_plane_solve}
+}
+set band_area [dict create north_band 0.0 band_1 0.0 band_2 0.0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set unit [lindex [split [$inst getName] /] 0]
+    dict for {band units} $band_units {
+        if {$unit in $units} {
+            dict set band_area $band [expr {[dict get $band_area $band]
+                + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+}
+set unit_area [tcl::mathop::+ {*}[dict values $band_area]]
+if {$unit_area == 0} {
+    error "floorplan: no cells of the units [dict values $band_units]"
+}
+set south_band_minimum 20.0
+set free_height [expr {$core_height - [tcl::mathop::+ {*}$row_heights] - $south_band_minimum}]
+foreach band {north_band band_1 band_2} {
+    set $band [expr {$free_height * [dict get $band_area $band] / $unit_area}]
+}
+
+# an SRAM top edge 0.8 um above a multiple of 6.9 um routes; others overflowed
+proc top_edge_below {y} {
+    return [expr {round((floor(($y - 0.8) / 6.9) * 6.9 + 0.8) * 1000) / 1000.0}]
+}
+proc top_edge_above {y} {
+    return [expr {round((ceil(($y - 0.8) / 6.9) * 6.9 + 0.8) * 1000) / 1000.0}]
+}
+
+# rows from the south up, so that the north band takes what the snapping leaves
+set row_tops {}
+set bottom [expr {$core_bottom + $south_band_minimum}]
+foreach height [lreverse $row_heights] band [list $band_2 $band_1 0.0] {
+    set top [top_edge_above [expr {$bottom + $height}]]
+    set row_tops [linsert $row_tops 0 $top]
+    set bottom [expr {$top + $band}]
+}
+set south_band [expr {[lindex $row_tops end] - [lindex $row_heights end] - $core_bottom}]
+set north_band [expr {$core_top - [lindex $row_tops 0]}]
+if {$north_band < 4 * $macro_halo} {
+    error "floorplan: the north band is only $north_band um high"
+}
+puts [format "floorplan: bands north %.1f, 1 %.1f, 2 %.1f, south %.1f um" $north_band $band_1 $band_2 $south_band]
+
+# macros, flush with the core at both ends of each row, with equal gaps
+foreach row $macro_rows row_top $row_tops row_height $row_heights width $row_widths {
+    set gap [expr {($core_width - $width) / ([llength $row] / 2 - 1)}]
+    set x $core_left
+    foreach {name orientation} $row {
+        lassign [macro_size $name] macro_width macro_height
+        if {$macro_height == $row_height} {
+            set y [expr {$row_top - $macro_height}]
+        } else {
+            # a lower macro keeps its bottom edge level with the row's bottom
+            set y [expr {[top_edge_above [expr {$row_top - $row_height + $macro_height}]] - $macro_height}]
+        }
+        set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+        if {$name eq [lindex $row end-1]} {
+            set x [expr {$core_right - $macro_width}]
+        }
+        place_macro -macro_name $name/u_sram -location [list $x $y] -orientation $orientation -exact
+        set x [expr {$x + $macro_width + $gap}]
+    }
+    puts [format "floorplan: row at %.2f um, gaps %.1f um" $row_top $gap]
+}
+
+# macro checks
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set core [[ord::get_db_block] getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        error "floorplan: [$inst getName] is not placed"
+    }
+    if {[$inst getOrient] ni $allowed_orientations} {
+        error "floorplan: [$inst getName] has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: [$inst getName] lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        error "floorplan: [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "floorplan: [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# rows
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# pins
+set core_center [expr {($core_left + $core_right) / 2}]
+set north_band_bottom [expr {$core_top - $north_band}]
+set_io_pin_constraint -pin_names [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tready s_axis_tuser[*] s_axis_tlast}] \
+    -region top:[expr {$core_left + 100}]-[expr {$core_center - 40}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+    -region top:[expr {$core_center - 20}]-[expr {$core_center + 20}]
+set_io_pin_constraint -pin_names [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tready m_axis_tuser[*] m_axis_tlast}] \
+    -region top:[expr {$core_center + 40}]-[expr {$core_right - 100}]
+set_io_pin_constraint -pin_names [get_ports {ring_clk ring_rst_n ring_in_data[*] ring_in_valid}] \
+    -region left:$north_band_bottom-[expr {$core_top - 20}]
+set_io_pin_constraint -pin_names [get_ports {ring_out_data[*] ring_out_valid}] \
+    -region right:$north_band_bottom-[expr {$core_top - 20}]
+set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in[*] scan_out[*]}] \
+    -region bottom:[expr {$core_center - 200}]-[expr {$core_center + 200}]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
+
+save_stage floorplan

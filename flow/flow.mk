@@ -1,0 +1,73 @@
+FLOW_BUILD := build/flow
+FLOW_VIEWS := build/flowtmp
+FLOW_ORFS := $(FLOW_BUILD)/orfs
+FLOW_NETLIST := $(FLOW_ORFS)/results/sky130hd/drv/base/1_2_yosys.v
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := constraints/drv.sdc constraints/drv_func.sdc constraints/drv_shift.sdc
+FLOW_THREADS := 8
+FLOW_SRAMS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+FLOW_MACRO_VIEWS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(sram).lef $(FLOW_VIEWS)/$(sram).lib)
+
+# save_image needs a display platform, and the offscreen one serves
+FLOW_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+# stage inputs, by content
+FLOW_INPUTS_views := flow/macro_views.py \
+    $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef \
+        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+FLOW_INPUTS_synth := $(FLOW_RTL) flow/config.mk $(FLOW_MACRO_VIEWS)
+FLOW_INPUTS_floorplan := $(FLOW_NETLIST) flow/common.tcl flow/floorplan.tcl $(FLOW_SDC)
+FLOW_INPUTS_pdn := $(FLOW_BUILD)/floorplan.odb flow/common.tcl flow/pdn.tcl
+FLOW_INPUTS_tap := $(FLOW_BUILD)/pdn.odb flow/common.tcl flow/tap.tcl
+FLOW_INPUTS_scan := $(FLOW_BUILD)/tap.odb flow/common.tcl flow/scan.tcl $(FLOW_SDC)
+FLOW_INPUTS_place := $(FLOW_BUILD)/scan.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
+FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
+
+.PHONY: synth floorplan pdn tap scan place check-floorplan flow-force
+
+# a stamp changes only when the content of an input does, so that a stage
+# reruns on a changed input and not on a touched one
+define flow_stamp
+$(FLOW_BUILD)/stamps/$(1).md5: $(FLOW_INPUTS_$(1)) flow-force
+	@mkdir -p $$(@D)
+	@md5sum $(FLOW_INPUTS_$(1)) | cmp -s - $$@ || md5sum $(FLOW_INPUTS_$(1)) > $$@
+endef
+$(foreach stage,views synth floorplan pdn tap scan place image,$(eval $(call flow_stamp,$(stage))))
+
+flow-force:
+
+$(FLOW_MACRO_VIEWS) &: $(FLOW_BUILD)/stamps/views.md5
+	python3 flow/macro_views.py $(PDK_ROOT) $(FLOW_VIEWS)
+
+synth: $(FLOW_BUILD)/1_synth.v
+$(FLOW_BUILD)/1_synth.v: $(FLOW_NETLIST)
+	cp $< $@
+$(FLOW_NETLIST): $(FLOW_BUILD)/stamps/synth.md5
+	@test -n "$(FLOW_RTL)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	rm -rf $(FLOW_ORFS)
+	mkdir -p $(FLOW_BUILD)/log
+	/usr/bin/time -f "synth: %e s" $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	    WORK_HOME=$(FLOW_ORFS) VERILOG_FILES="$(abspath $(FLOW_RTL))" synth > $(FLOW_BUILD)/log/synth.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/log/synth.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/log/synth.log
+
+define flow_stage
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).md5
+	@mkdir -p $(FLOW_BUILD)/log
+	/usr/bin/time -f "$(1): %e s" $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/log/$(1).log 2>&1 \
+	    || { rm -f $$@; tail -30 $(FLOW_BUILD)/log/$(1).log; exit 1; }
+	@grep -h "^$(1):\|^timing:\|^floorplan:" $(FLOW_BUILD)/log/$(1).log
+endef
+$(foreach stage,floorplan pdn tap scan place,$(eval $(call flow_stage,$(stage))))
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+tap: $(FLOW_BUILD)/tap.odb
+scan: $(FLOW_BUILD)/scan.odb
+place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.md5
+	$(FLOW_OPENROAD) flow/image.tcl > $(FLOW_BUILD)/log/image.log 2>&1 || { tail -30 $(FLOW_BUILD)/log/image.log; exit 1; }
+
+check-floorplan: $(FLOW_BUILD)/place.odb
+	env CHECK_DB=$(FLOW_BUILD)/place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold, in ns, from the flow's own timing with
+estimated parasitics. Area is the standard-cell area with taps and scan
+flops, without the macros. A dash marks a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synthesis at windows 1, 3 and 5
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 206,746 at window 5
+     - window size
+   * - first floorplan at 45%
+     - global placement
+     - -0.080
+     - -0.20
+     - 0.078
+     - -
+     - -
+     - 258,711
+     - trial global route
+   * - first floorplan at 45%
+     - global route
+     - -2.556
+     - -91.05
+     - 0.104
+     - 32,709
+     - -
+     - 258,711
+     - trial global route
+
+Records
+-------
+
+.. toctree::
+
+   2026-12-20-window-size
+   2026-12-20-trial-global-route
