@@ -36,6 +36,15 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - 258,711
      - trial global route
+   * - clean copy, as CI runs it
+     - global placement
+     - -0.173
+     - -0.22
+     - 0.126
+     - -
+     - -
+     - 258,711
+     - placed timing
    * - first floorplan at 45%
      - global route
      - -2.556
@@ -53,3 +62,4 @@ Records
 
    2026-12-20-window-size
    2026-12-20-trial-global-route
+   2026-12-20-placed-timing
