@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/orfs/results/sky130hd/drv/base/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
@@ -28,3 +28,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets are asserted asynchronously and released through a drv_reset_sync of their own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in test mode the reset synchronizers pass the reset ports straight through, so that scan controls every flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.access_ack", "u_regs.access_ready", "u_ring_node.access_request"]
+reason = "request, acknowledge and ready levels of the four-phase register handshake, each through a two-stage drv_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data", "u_regs.access_error"]
+reason = "held by the register file while the acknowledge is high; the ring node samples them only after its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
+reason = "held by the ring node while the request is high; the register file samples them only after its synchronized request is high"
