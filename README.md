@@ -22,8 +22,8 @@ are still to come.
 |---|---|---|---|
 | Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,610 cycles | bench `test=workload` |
 | Size | about 36,000 cells | 24,431 cells, window 5 | window size record |
-| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.080 ns placed, -2.556 ns after global route | trial global route record |
-| Hold, ff 1.95 V -40 C, 0.04 ns | met | +0.078 ns placed | trial global route record |
+| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.173 ns placed, -2.556 ns after global route | placed timing, trial global route records |
+| Hold, ff 1.95 V -40 C, 0.04 ns | met | +0.126 ns placed | placed timing record |
 | Ring clock and scan shift | 50 ns | ring paths +15.9 ns placed | trial global route record |
 | Clock insertion and skew | 3.0 ns, 0.7 ns | not built yet | |
 | Max transition | 1.5 ns, 0.75 ns on clocks | not repaired yet | |
