@@ -27,8 +27,8 @@ scan flops 17% before placement, and timing-driven placement adds 3% more.
      - 206,746 um2 (24,421 cells)
    * - growth allowance
      - 1.35
-   * - cell area at 45%
-     - 620,240 um2 of free core
+   * - core outside the macros
+     - 620,240 um2
    * - macro area
      - 2,601,589 um2 (ten SRAMs)
    * - core
@@ -38,14 +38,14 @@ scan flops 17% before placement, and timing-driven placement adds 3% more.
    * - aspect ratio
      - 1.50
 
-The core would be square to an aspect ratio of 1.3, but the north macro row
-holds four SRAMs, 2,049 um of macros and three gaps of at least 50 um, so the
-core width is 2,200.6 um and the height follows from the area. The aspect
-ratio comes back to 1.3 only with a netlist of about 0.36 mm2 of synthesized
-cells. The core starts 15.64 um from the die edge in x and 16.32 um in y, a
-multiple of the site width and of the row height, so that cell pins stay on
-the routing tracks. The die margin also carries the routes to the macro pins
-that face the core edge.
+At an aspect ratio of 1.3 this area gives a core 2,047 um wide. The north
+macro row needs 2,200 um, four SRAMs of 2,049 um and three gaps of at least
+50 um, so the core width is set by that row and the height follows from the
+area. The aspect ratio comes back to 1.3 only with about 0.37 mm2 of
+synthesized cells. The core starts 15.64 um from the die edge in x and 16.32
+um in y, a multiple of the site width and of the row height, so that cell
+pins stay on the routing tracks. The die margin also carries the routes to
+the macro pins that face the core edge.
 
 Macro rows
 ----------
@@ -134,8 +134,9 @@ Bands
 -----
 
 The height that the rows leave is shared among four bands by the
-synthesized area of the units that each band holds. The south band has a
-fixed height of 20 um.
+synthesized area of the units that each band holds. The south band is at
+least 20 um high, and the north band takes what the snapping of the row
+edges leaves.
 
 .. list-table::
    :header-rows: 1
@@ -405,14 +406,16 @@ Routability
 -----------
 
 Global routing on met1 to met4, with a layer adjustment of 0.2, was run on
-placements of the current netlist at three utilization targets.
+placements of the current netlist at three utilization targets, with the
+gaps between macros open to cells and with soft placement blockages over
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Core height
-     - Channels
+     - Gaps
      - Overflow
      - Setup slack at global route
    * - 45%
@@ -425,17 +428,60 @@ placements of the current netlist at three utilization targets.
      - open
      - 14,390
      - -5.49 ns
+   * - 36%
+     - 1,537 um
+     - blocked
+     - 14,143
+     - -3.60 ns
    * - 30%
      - 1,608 um
      - open
      - 9,996
      - -7.32 ns
+   * - 30%
+     - 1,608 um
+     - blocked
+     - 4,849
+     - -2.66 ns
 
-Two thirds of the overflow lies over the macros. The placer puts logic and
-buffers in the gaps between the macros of a row, and a net between two gaps
-of the same row then crosses the macro between them, since the placer's
-wire length model does not see the macro. The bands of the 45% plan are 28
-to 68 um high, too thin to hold the logic without the gaps.
+None of these placements routes. Two thirds of the overflow lies over the
+macros. With the gaps open, the placer puts logic and buffers in them, and a
+net between two gaps of one row crosses the macro between them, since the
+placer's wire length model does not see the macro. With the gaps blocked,
+the remaining overflow lies over ``u_ram_seg0`` and ``u_ram_seg3``, the
+683 um wide middle macros of rows 2 and 3, on nets between band 1 and band 2
+whose ends sit straight above and below them. At 45% the bands are 28 to
+68 um high, too thin to hold the logic, so the floorplan stage blocks the
+gaps only where the bands alone hold the cells at the placement density of
+0.7.
+
+Placement
+---------
+
+Before global placement each constant load gets its own tie cell, so that no
+constant net crosses the block. Global placement is timing driven, with both
+corners loaded, at a target density of 0.7. Detailed placement keeps one
+site free on either side of each tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Value
+   * - cells, taps excluded
+     - 25,363
+   * - taps
+     - 8,042
+   * - utilization as placed
+     - 41.5%
+   * - setup, ss_100C_1v60, ideal clocks
+     - worst -0.173 ns, total -0.22 ns
+   * - hold, ff_n40C_1v95, ideal clocks
+     - worst 0.126 ns, total 0 ns
+
+The failing endpoints are the ``s_axis_tready`` register and three bits of
+the input head pointer in ``u_stream_in``, left to timing repair after the
+clock tree.
 
 Stages
 ------
@@ -462,7 +508,7 @@ inputs changes. The times are wall-clock times on 8 threads.
      - ``flow/config.mk`` (ORFS)
      - ``build/flow/1_synth.v``
      - a synthesis error
-     - 55 s
+     - 51 s
    * - floorplan
      - ``flow/floorplan.tcl``
      - ``build/flow/floorplan.odb``
@@ -473,22 +519,23 @@ inputs changes. The times are wall-clock times on 8 threads.
      - ``flow/pdn.tcl``
      - ``build/flow/pdn.odb``
      - an unconnected supply pin or grid shape
-     - 10 s
+     - 6 s
    * - taps
      - ``flow/tap.tcl``
      - ``build/flow/tap.odb``
      - an unconnected supply pin
-     - 4 s
+     - 3 s
    * - scan flops
      - ``flow/scan.tcl``
      - ``build/flow/scan.odb``
      - a plan of other than nine chains
-     - 8 s
+     - 9 s
    * - global placement
      - ``flow/place.tcl``
      - ``build/flow/place.odb``, ``place.png``
-     - an illegal placement, an unconstrained endpoint
-     - 255 s
+     - an illegal placement, an unconnected supply pin, an unconstrained
+       endpoint
+     - 240 s
 
 ``scan_replace`` swaps every flop for its scan twin and leaves the scan data
 and enable pins open until the chains are stitched after placement. Those

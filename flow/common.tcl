@@ -1,6 +1,6 @@
 set build build/flow
 set macro_views build/flowtmp
-set netlist $build/orfs/results/sky130hd/drv/base/1_2_yosys.v
+set netlist $build/1_synth.v
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_masters {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8}
@@ -9,6 +9,8 @@ set thread_count 8
 # floorplan targets
 set target_utilization 0.45
 set growth_allowance 1.35
+set placed_growth 1.25
+set placement_density 0.7
 set target_aspect 1.3
 set macro_halo 2.72
 set minimum_gap 50.0

@@ -80,8 +80,8 @@ initialize_floorplan -site unithd \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/make_tracks.tcl
 
-# bands, sized by the cell area of the units that each one holds; the south
-# band holds only the write ports of the bottom row and its buffers
+# bands, sized by the cell area of the units that each one holds. The south
+# band holds only the write ports of the bottom row and their buffers.
 set band_units {
     north_band {u_stream_in u_stream_out u_pass_ctrl u_regs u_ring_node u_validate}
     band_1 {u_sweep}
@@ -112,9 +112,6 @@ foreach band {north_band band_1 band_2} {
 }
 
 # an SRAM top edge 0.8 um above a multiple of 6.9 um routes; others overflowed
-proc top_edge_below {y} {
-    return [expr {round((floor(($y - 0.8) / 6.9) * 6.9 + 0.8) * 1000) / 1000.0}]
-}
 proc top_edge_above {y} {
     return [expr {round((ceil(($y - 0.8) / 6.9) * 6.9 + 0.8) * 1000) / 1000.0}]
 }
@@ -135,6 +132,7 @@ if {$north_band < 4 * $macro_halo} {
 puts [format "floorplan: bands north %.1f, 1 %.1f, 2 %.1f, south %.1f um" $north_band $band_1 $band_2 $south_band]
 
 # macros, flush with the core at both ends of each row, with equal gaps
+set channels {}
 foreach row $macro_rows row_top $row_tops row_height $row_heights width $row_widths {
     set gap [expr {($core_width - $width) / ([llength $row] / 2 - 1)}]
     set x $core_left
@@ -151,6 +149,12 @@ foreach row $macro_rows row_top $row_tops row_height $row_heights width $row_wid
             set x [expr {$core_right - $macro_width}]
         }
         place_macro -macro_name $name/u_sram -location [list $x $y] -orientation $orientation -exact
+        if {$x > $core_left} {
+            lappend channels [list $left_edge [expr {max($y, $left_bottom)}] $x [expr {min($y + $macro_height, $left_top)}]]
+        }
+        set left_edge [expr {$x + $macro_width}]
+        set left_bottom $y
+        set left_top [expr {$y + $macro_height}]
         set x [expr {$x + $macro_width + $gap}]
     }
     puts [format "floorplan: row at %.2f um, gaps %.1f um" $row_top $gap]
@@ -191,6 +195,21 @@ foreach inst $macros {
 
 # rows
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# channels
+# logic in the gaps between the macros of a row draws nets across the macro
+# beside it. Keep the gaps for routing and buffers wherever the bands alone
+# hold the cells at the placement density.
+set band_rows [expr {$core_width * ($north_band + $band_1 + $band_2 + $south_band - 6 * $macro_halo)}]
+set band_density [expr {$cell_area * $placed_growth / $band_rows}]
+if {$band_density <= $placement_density} {
+    foreach channel $channels {
+        create_blockage -region $channel -soft
+    }
+    puts [format "floorplan: gaps kept free, the bands hold the cells at %.2f" $band_density]
+} else {
+    puts [format "floorplan: gaps open to cells, the bands alone would hold them at %.2f" $band_density]
+}
 
 # pins
 set core_center [expr {($core_left + $core_right) / 2}]

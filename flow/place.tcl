@@ -14,7 +14,7 @@ foreach port {LO HI} {
 
 # global placement
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-global_placement -timing_driven -density 0.7
+global_placement -timing_driven -density $placement_density
 
 # legalisation
 # conb_1 beside some cells breaks npc.2 in the layout

@@ -53,15 +53,75 @@ the die and lies on met1 and met2, the layers that the cells and the local
 wiring use, while met3 and met4 are half used. This confirms review R9 for
 this outline: the rows do not route when the bands are this thin.
 
+Trials at lower utilization
+---------------------------
+
+The same netlist was then placed and routed globally with the core sized for
+36% and 30%, with the gaps between macros either open to cells or closed by
+placement blockages, and met1 to met4 adjusted by 0.2. Each global route took
+14 to 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bands, north, 1 and 2 (um)
+     - Gaps
+     - Setup WNS placed (ns)
+     - Overflow
+     - Setup WNS after global route (ns)
+   * - 45%
+     - 60, 68, 28
+     - open
+     - -0.080
+     - 32,709
+     - -2.56
+   * - 36%
+     - 90, 97, 40
+     - open
+     - +0.530
+     - 14,390
+     - -5.49
+   * - 36%
+     - 90, 97, 40
+     - blocked
+     - +0.588
+     - 14,143
+     - -3.60
+   * - 30%
+     - 119, 126, 52
+     - open
+     - +0.014
+     - 9,996
+     - -7.32
+   * - 30%
+     - 119, 126, 52
+     - blocked
+     - +0.319
+     - 4,849
+     - -2.66
+
+Even at 30% with the gaps blocked, almost all remaining overflow lies in
+routing cells of no capacity over ``u_ram_seg0`` and ``u_ram_seg3``, the
+middle macros of rows 2 and 3, and over the middle of row 1: nets that cross
+a row take the straight way over a macro because the two or three gaps of
+the row cannot carry them. The traffic between the bands is larger than the
+gaps' tracks at any of these utilizations. Every segment memory is read and
+written by the accumulator, and its read and write pins lie on opposite
+faces, so each of the five words crosses a row once, besides the plane words
+that the sweep engine reads across row 2 and the accumulate bus from the
+validation unit across rows 1 and 2.
+
 Fix for the next run
 --------------------
 
-The bands need height, which at this macro area can come only from a lower
-utilization than 45%. The next floorplan sizes the core for routable bands
-and reports utilization by the plan's definition as a measured figure, which
-then stands as a miss against the 45% target. The placement density is
-lowered so that cells spread along the bands instead of filling the channel
-mouths.
+Lower utilization alone does not make the rows route, so the floorplan
+stays at the 45% target for now. The next floorplan must cut the traffic
+across the rows: macros of one segment word placed so that the word's adder
+sits where both its read and its write pins can be reached, wider gaps at
+the middle of each row where the traffic is, or macro rows along the core's
+edges with the logic in one region between them. Each is judged by trial
+global route before the floorplan is fixed.
 
 Not checked: detailed routing, the clock tree, and repair of slew and
 timing, none of which this trial ran. Utilization by the plan's definition at

@@ -55,6 +55,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 258,711
      - trial global route
 
+   * - floorplans at 36% and 30%, gaps open and blocked
+     - global route
+     - -2.66 to -7.32
+     - -
+     - 0.08 to 0.12
+     - 4,849 to 14,390
+     - -
+     - 258,711
+     - trial global route
+
 Records
 -------
 

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/orfs/results/sky130hd/drv/base/1_2_yosys.v"
+synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
@@ -55,3 +55,7 @@ reason = "held by the register file while the acknowledge is high; the ring node
 scheme = "qualified"
 from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
 reason = "held by the ring node while the request is high; the register file samples them only after its synchronized request is high"
+
+[[timing.macro_pin]]
+name = ["u_ram_*/u_sram/addr0[*]", "u_ram_*/u_sram/addr1[*]", "u_ram_*/u_sram/wmask0[*]"]
+reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no sky130hd cell meets; the SDC holds them to its 1.5 ns limit"
