@@ -3,14 +3,14 @@ export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/drv.toml
 
-.PHONY: all ci model-test cases bench coverage early reset-xcheck clean
+.PHONY: all ci model-test cases bench coverage early reset-xcheck scan-shift clean
 
 all: place
 
 include flow/flow.mk
 
 # what continuous integration runs
-ci: model-test reset-xcheck bench place check-floorplan early
+ci: model-test reset-xcheck bench place stitch check-floorplan scan-shift early
 
 model-test:
 	python3 model/test_model.py
@@ -24,8 +24,11 @@ bench:
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage -j 8
 
-early: $(FLOW_BUILD)/place.odb
-	$(SIGNOFF) --early $(FLOW_BUILD)/place.odb --out build/signoff/early -j 8
+early: $(FLOW_BUILD)/stitch.odb
+	$(SIGNOFF) --early $(FLOW_BUILD)/stitch.odb --out build/signoff/early -j 8
+
+scan-shift: $(FLOW_BUILD)/stitch.odb
+	scripts/scan_shift.sh
 
 reset-xcheck:
 	scripts/reset_xcheck.sh

@@ -536,12 +536,24 @@ inputs changes. The times are wall-clock times on 8 threads.
      - an illegal placement, an unconnected supply pin, an unconstrained
        endpoint
      - 240 s
+   * - scan chains
+     - ``flow/stitch.tcl``
+     - ``build/flow/stitch.odb``, ``stitch.v``, ``scan_chains.txt``
+     - a flop of no known clock, an illegal placement, an unconstrained
+       endpoint
+     - 40 s
 
 ``scan_replace`` swaps every flop for its scan twin and leaves the scan data
 and enable pins open until the chains are stitched after placement. Those
-pins are the only unconstrained endpoints that the stages accept. The plan
-gives eight chains of up to 577 flops on ``clk`` and one chain on
-``ring_clk``.
+pins are the only unconstrained endpoints that the stages before stitching
+accept. The stitch stage orders the flops of each clock domain in a snake
+through strips of eight rows, cuts the ``clk`` snake into eight chains of
+575 or 576 flops and makes the 74 ``ring_clk`` flops chain 8. A chain never
+ends on a synchronizer's flop. The stage builds a buffer tree for
+``scan_en`` and repairs slew and capacitance on the whole block, because the
+chain hops and the port runs are long. ``scripts/scan_shift.sh`` then shifts
+a pattern through every chain of the stitched netlist in Icarus and checks
+each chain's length at its ``scan_out``.
 
 ``scripts/check_floorplan.tcl`` holds the placed database to these rules:
 the utilization window, the core aspect ratio, the macro orientations, gaps

@@ -59,3 +59,24 @@ reason = "held by the ring node while the request is high; the register file sam
 [[timing.macro_pin]]
 name = ["u_ram_*/u_sram/addr0[*]", "u_ram_*/u_sram/addr1[*]", "u_ram_*/u_sram/wmask0[*]"]
 reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no sky130hd cell meets; the SDC holds them to its 1.5 ns limit"
+
+# scan ports in the functional mode, at the budgets of their chains' clocks
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out[8]"]
+modes = ["func"]
+output_ns = [0.0, 25.0]
