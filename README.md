@@ -30,6 +30,8 @@ are still to come.
 | Utilization by the plan's definition | 45% routed | 41.4% placed | trial global route record |
 | Outline | width about 1.3 times height | 2,231.9 x 1,498.7 um, 1.50 | trial global route record |
 | Global route | no overflow | 32,709 overflow | trial global route record |
+| Full scan | every flop on a chain, 9 chains | 9 chains of 74 to 576 flops, shift simulation passes | CI, `make scan-shift` |
+| Clock gating | gates with a test enable | 12 `sdlclkp` gates, test enable on `scan_en` | synthesis |
 | Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` | CI |
 | Static IR drop | 3% per rail | not run yet | |
 
@@ -45,12 +47,13 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's own checks, `signoff run signoff/drv.toml
---only lock,design,bench,mutants`, the flow from synthesis through global
-placement, the floorplan check on the placed database, and
+It runs the reference model's own checks, the four-state reset simulation,
+`signoff run signoff/drv.toml --only lock,design,bench,mutants`, the flow from
+synthesis through global placement and scan stitching, the floorplan check
+and the scan shift simulation on the stitched database, and
 `signoff run signoff/drv.toml --early` on it.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place` for
+Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place`, `stitch` for
 single flow stages (each reruns only when the content of its inputs changes),
 `make cases` to regenerate the test cases from the model, `make coverage`,
 and `make reset-xcheck` for the four-state reset simulation in Icarus. Build
