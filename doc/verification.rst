@@ -1,0 +1,154 @@
+Verification
+============
+
+The block is verified against the specification by a self-checking
+top-level testbench, a bit-exact reference model, and a few short scripts
+for what the testbench cannot see. The testbench and the model were written
+from the specification by engineers other than the RTL's authors.
+
+Reference model and cases
+-------------------------
+
+``model/drv_model.py`` computes the output words of each pass from the
+register settings and a pass 1 frame. ``model/test_model.py`` checks the
+model against hand-worked figures of the specification. The generator
+``tests/cases/generate.py`` writes each case's settings, input and expected
+outputs of all three passes, and the per-line CRC values of the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Size
+     - What it shows
+   * - ``basic``
+     - 32 x 16
+     - every class and every result source
+   * - ``width1``, ``width2``, ``width16``
+     - 1 x 24, 2 x 20, 16 x 12
+     - narrow images with the row spacing
+   * - ``width64``
+     - 64 x 6
+     - the circular right-image buffer, read back to column 0 from the line
+       end
+   * - ``lrcheck``
+     - 300 x 3
+     - disparities 0, 1, 2 and 255 in the left-right check
+   * - ``occluder``
+     - 64 x 8
+     - an occluded pixel takes the background, not its own measurement
+   * - ``noplane``
+     - 32 x 12
+     - invalid planes and a plane without gradient samples
+   * - ``gradient``
+     - 48 x 8
+     - no slope from a step between segments
+   * - ``fallback``
+     - 32 x 6
+     - an occluded pixel's plane value above its occluder gives none
+   * - ``seg511``
+     - 32 x 8
+     - segments 0 and 511, ignored input bits
+   * - ``saturate``
+     - 640 x 40
+     - one segment at weight 3 saturates its weight group in line 34
+   * - ``random``
+     - 48 x 32
+     - random thresholds, confidence shift and edge tables
+   * - ``window``
+     - 40 x 12
+     - a result that differs for every window size
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - a 640 by 480 frame through all passes without back-pressure, per-line
+       CRC, and the figure ``frame_cycles`` against 1,050,000
+   * - ``test=cases``
+     - every case, with its settings written over the ring
+   * - ``test=stalls``, seeds 1 and 2
+     - random back-pressure and source gaps
+   * - ``test=malformed``
+     - short and long lines in each pass, a start of frame mid-frame, an
+       unused pass code, stray beats, the counters, flagged later passes and
+       recovery
+   * - ``test=core_reset``
+     - ``rst_n`` alone at eight phases of a ring access with the streams
+       busy, a reset during the solve, and a beat and an access in the first
+       cycle after the reset ends
+   * - ``test=ring_reset``
+     - ``ring_rst_n`` alone at ten phases of a write and of a read while a
+       case streams, and an access in the first ring cycle after the reset
+   * - ``test=registers``
+     - every register kind, error answers, counters read and cleared while
+       they count, size registers written during a frame
+   * - ``test=narrow``
+     - widths 1, 2, 16 and 64, back to back and with source pauses
+   * - ``test=order``
+     - passes out of order and repeated
+   * - ``test=ring``
+     - pass-through, hop count, short and long runs, a request during an
+       access
+
+Every run also checks the stream protocol on both ports, tlast and tuser on
+every beat, one output beat for each accepted input beat, no unknown output
+after reset, and the row spacing, and has a watchdog.
+
+Mutants
+-------
+
+Sign-off draws 50 mutants of the RTL. The bench catches all but three. Each
+of the three changes nothing that the ports show, for the reason given, so no
+test can catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it is not seen
+   * - ``u_validate.valid3`` stuck at 1 as the load enable of ``left_dl``
+     - The register is read only for a pixel whose left neighbour is the
+       previous beat of the same line. The pixel bus holds that beat until
+       the next one, so a load in an idle cycle writes the value it already
+       holds.
+   * - ``u_stream_in.issue`` inverted as the load enable of ``done_pass``
+     - The register is read only with ``frame_done``. From the start of a
+       frame until its last beat leaves, the head of the skid buffer holds
+       only beats of that frame, so idle cycles load the same pass code.
+   * - ``u_pass_ctrl.solve_clock_en`` stuck at 1
+     - The solver leaves its idle state only on ``solve_start``, which comes
+       while the enable is already high, and is idle again before the enable
+       falls. In its idle state no solver register changes.
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Seen to fail
+   * - ``scripts/reset_xcheck.sh``
+     - a four-state Icarus simulation from unknown state through both resets,
+       in which no control output may be unknown afterwards
+     - on the RTL as first written, where ``m_axis_tuser`` and
+       ``m_axis_tlast`` had no reset, and on a copy without the reset of
+       ``m_axis_tvalid``
+   * - ``scripts/scan_shift.sh``
+     - a pattern shifted through every chain of the stitched netlist, each
+       chain's length at its port
+     - on netlists with one chain cut and with two scan inputs swapped
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers of the placed database
+     - on a database with a turned macro, a moved pin and a met5 wire
+
+Not yet run: gate-level simulation, coverage in CI (it passes when run by
+hand, and joins CI at RTL freeze), and everything after placement.
