@@ -22,9 +22,10 @@ FLOW_INPUTS_tap := $(FLOW_BUILD)/pdn.odb flow/common.tcl flow/tap.tcl
 FLOW_INPUTS_scan := $(FLOW_BUILD)/tap.odb flow/common.tcl flow/scan.tcl $(FLOW_SDC)
 FLOW_INPUTS_place := $(FLOW_BUILD)/scan.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
 FLOW_INPUTS_stitch := $(FLOW_BUILD)/place.odb flow/common.tcl flow/stitch.tcl $(FLOW_SDC)
+FLOW_INPUTS_cts := $(FLOW_BUILD)/stitch.odb flow/common.tcl flow/cts.tcl $(FLOW_SDC)
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
 
-.PHONY: synth floorplan pdn tap scan place stitch check-floorplan flow-force
+.PHONY: synth floorplan pdn tap scan place stitch cts check-floorplan check-clock flow-force
 
 # a stamp changes only when the content of an input does, so that a stage
 # reruns on a changed input and not on a touched one
@@ -33,7 +34,7 @@ $(FLOW_BUILD)/stamps/$(1).md5: $(FLOW_INPUTS_$(1)) flow-force
 	@mkdir -p $$(@D)
 	@md5sum $(FLOW_INPUTS_$(1)) | cmp -s - $$@ || md5sum $(FLOW_INPUTS_$(1)) > $$@
 endef
-$(foreach stage,views synth floorplan pdn tap scan place stitch image,$(eval $(call flow_stamp,$(stage))))
+$(foreach stage,views synth floorplan pdn tap scan place stitch cts image,$(eval $(call flow_stamp,$(stage))))
 
 flow-force:
 
@@ -59,7 +60,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).md5
 	    || { rm -f $$@; tail -30 $(FLOW_BUILD)/log/$(1).log; exit 1; }
 	@grep -h "^$(1):\|^timing:\|^floorplan:" $(FLOW_BUILD)/log/$(1).log
 endef
-$(foreach stage,floorplan pdn tap scan place stitch,$(eval $(call flow_stage,$(stage))))
+$(foreach stage,floorplan pdn tap scan place stitch cts,$(eval $(call flow_stage,$(stage))))
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
@@ -67,9 +68,13 @@ tap: $(FLOW_BUILD)/tap.odb
 scan: $(FLOW_BUILD)/scan.odb
 place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
 stitch: $(FLOW_BUILD)/stitch.odb
+cts: $(FLOW_BUILD)/cts.odb
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.md5
 	$(FLOW_OPENROAD) flow/image.tcl > $(FLOW_BUILD)/log/image.log 2>&1 || { tail -30 $(FLOW_BUILD)/log/image.log; exit 1; }
 
 check-floorplan: $(FLOW_BUILD)/stitch.odb
 	env CHECK_DB=$(FLOW_BUILD)/stitch.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+check-clock: $(FLOW_BUILD)/cts.odb
+	env CHECK_DB=$(FLOW_BUILD)/cts.odb $(FLOW_OPENROAD) scripts/check_clock.tcl

@@ -65,6 +65,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 258,711
      - trial global route
 
+   * - first clock tree on the 45% floorplan
+     - clock tree
+     - -0.253
+     - -11.96
+     - -0.025
+     - -
+     - -
+     - -
+     - first clock tree
+
 Records
 -------
 
@@ -73,3 +83,4 @@ Records
    2026-12-20-window-size
    2026-12-20-trial-global-route
    2026-12-20-placed-timing
+   2026-12-20-first-clock-tree

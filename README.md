@@ -13,8 +13,8 @@ with ten OpenRAM SRAM macros.
 ![Placed block](runs/images/placed.png)
 
 The block is not signed off. It has been taken through global placement and
-a trial global route; clock tree, detailed routing, GDS and the stepping ECO
-are still to come.
+a trial global route, with a first clock tree; detailed routing, GDS and the
+stepping ECO are still to come.
 
 ## Targets and results
 
@@ -25,7 +25,8 @@ are still to come.
 | Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.173 ns placed, -2.556 ns after global route | placed timing, trial global route records |
 | Hold, ff 1.95 V -40 C, 0.04 ns | met | +0.126 ns placed | placed timing record |
 | Ring clock and scan shift | 50 ns | ring paths +15.9 ns placed | trial global route record |
-| Clock insertion and skew | 3.0 ns, 0.7 ns | not built yet | |
+| Clock insertion and skew | 3.0 ns, 0.7 ns | clk 5.33 ns, 1.54 ns; ring_clk 1.28 ns, 0.02 ns | first clock tree record |
+| Clock transition | 0.75 ns | 0.61 ns | first clock tree record |
 | Max transition | 1.5 ns, 0.75 ns on clocks | not repaired yet | |
 | Utilization by the plan's definition | 45% routed | 41.4% placed | trial global route record |
 | Outline | width about 1.3 times height | 2,231.9 x 1,498.7 um, 1.50 | trial global route record |
@@ -53,8 +54,9 @@ synthesis through global placement and scan stitching, the floorplan check
 and the scan shift simulation on the stitched database, and
 `signoff run signoff/drv.toml --early` on it.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place`, `stitch` for
+Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place`, `stitch`, `cts` for
 single flow stages (each reruns only when the content of its inputs changes),
+`make check-clock` for the clock insertion, skew and transition of the tree,
 `make cases` to regenerate the test cases from the model, `make coverage`,
 and `make reset-xcheck` for the four-state reset simulation in Icarus. Build
 output goes to `build/`, which is best made a link to a cache folder.
