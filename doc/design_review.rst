@@ -85,7 +85,9 @@ their folder under ``tests/cases``.
      - Reads are captured in the band that faces the read pins, logic sits
        beside the memories it uses most, and wide datapaths are split by
        memory word. The floorplan carries a crossing table.
-     - trial global route and its congestion map (runs record)
+     - trial global route and its congestion map (runs record); the
+       plan's rows overflow at every utilization tried, so the fault stands
+       open
    * - R10
      - 45% by the plan's definition reads 83% as sign-off's
        ``utilisation_pct``, and 45% as the flow's setting would make a
@@ -100,14 +102,14 @@ their folder under ``tests/cases``.
      - medium
      - Every full run reports the ECO scope at both corners, and the base
        flow's margins keep it under 3% of the instances.
-     - ECO scope report of every full run
+     - ECO scope report of every full run (not run yet)
    * - R12
      - Adding 3 mW to each SRAM counts its clock power twice and analyses
        the drop at 72 mW of macro power instead of 30.
      - low
      - Power is added only where a macro's own figure is below 3 mW, and
        the drop record states what was used.
-     - power run, SRAM figures in the drop record
+     - power run, SRAM figures in the drop record (not run yet)
    * - S1
      - The node raises a request, and ``rst_n`` alone is pulsed before the
        acknowledge arrives. The core never acts on the old request and waits
