@@ -150,5 +150,13 @@ Own scripts
        routing layers of the placed database
      - on a database with a turned macro, a moved pin and a met5 wire
 
-Not yet run: gate-level simulation, coverage in CI (it passes when run by
-hand, and joins CI at RTL freeze), and everything after placement.
+Gate-level simulation
+---------------------
+
+Every bench run passed on the synthesized netlist and on the netlist after
+the clock tree, each from three random starts and from all ones (sign-off's
+gatesim check, 22 of 22 items, 257 s), run by hand on the database of the
+first clock tree. It is not yet in CI, and the netlist after routing has not
+been simulated.
+
+Coverage passes when run by hand and joins CI at RTL freeze.
