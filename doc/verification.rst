@@ -159,4 +159,9 @@ gatesim check, 22 of 22 items, 257 s), run by hand on the database of the
 first clock tree. It is not yet in CI, and the netlist after routing has not
 been simulated.
 
+On the same netlist sign-off's equivalence check proved the netlist after
+the clock tree equal to the synthesized one in the functional mode (scan
+outputs not compared), and its structure check found no latch, loop,
+constant output, unread input or badly driven net.
+
 Coverage passes when run by hand and joins CI at RTL freeze.
