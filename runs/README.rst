@@ -75,6 +75,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - first clock tree
 
+   * - other macro arrangements, 40% to 28%
+     - global route
+     - -1.529 to -10.640
+     - -
+     - -
+     - 1,416 to 46,712
+     - -
+     - -
+     - macro arrangements
+
 Records
 -------
 
@@ -84,3 +94,4 @@ Records
    2026-12-20-trial-global-route
    2026-12-20-placed-timing
    2026-12-20-first-clock-tree
+   2026-12-20-macro-arrangements
