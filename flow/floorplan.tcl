@@ -96,9 +96,15 @@ foreach band {north_band band_1 band_2} {
     set $band [expr {$free_height / 3}]
 }
 
-# an SRAM top edge 0.8 um above a multiple of 6.9 um routes; others overflowed
+# SRAM top edges on the global-route grid (6.9 um from the die's origin).
+# An edge 0.8 um above a grid line left the routing cell across it almost no
+# vertical capacity, and all the overflow stood in those cells; with the edges
+# on the grid the same placement routed without overflow (run: macro edges on
+# the routing grid).
+set groute_cell 6.9
 proc top_edge_above {y} {
-    return [expr {round((ceil(($y - 0.8) / 6.9) * 6.9 + 0.8) * 1000) / 1000.0}]
+    global groute_cell
+    return [expr {round(ceil($y / $groute_cell - 1e-6) * $groute_cell * 1000) / 1000.0}]
 }
 
 # rows from the south up, so that the north band takes what the snapping leaves

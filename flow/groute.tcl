@@ -48,6 +48,16 @@ if {$groute_input eq "cts"} {
     puts "groute: [expr {[llength [$block getInsts]] - $initial_cells}] cells from repair"
     report_timing_summary
 
+    # antennas
+    # repaired here, where a repair costs an incremental global route; on the
+    # routed wires each round cost a full detailed route of 55 minutes (run:
+    # first routed pass). -allow_congestion keeps the stage going should the
+    # diodes' reroute leave overflow. GRT-0012 and GRT-0015 in the log give
+    # the violations and diodes of each iteration.
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+    estimate_parasitics -global_routing
+    report_timing_summary
+
     check_placement
     connect_supplies
 }

@@ -17,9 +17,9 @@ HANDOFF_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.
     $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
 # stage inputs, by content
-FLOW_INPUTS_final := $(FLOW_BUILD)/route.odb flow/common.tcl flow/final.tcl $(FLOW_SDC) \
+FLOW_INPUTS_final := $(FLOW_BUILD)/route.odb flow/common.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_MODE_SDC) \
     $(HANDOFF_PLATFORM)/rcx_patterns.rules
-HANDOFF_VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(HANDOFF)/drv_top.spef flow/common.tcl flow/final.tcl $(FLOW_SDC) \
+HANDOFF_VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(HANDOFF)/drv_top.spef flow/common.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_MODE_SDC) \
     $(HANDOFF_SRAM_LIBS)
 FLOW_INPUTS_model_slow := $(HANDOFF_VIEW_INPUTS) $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FLOW_INPUTS_model_fast := $(HANDOFF_VIEW_INPUTS) $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib

@@ -13,20 +13,20 @@ detailed_route \
     -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
 
 # antennas
-# repaired on the routed wires: after global route the repair's own reroute
-# stopped on the overflow left along the macro edges (GRT-0232). The SRAM
-# views' inputs carry a gate area in their run-time LEF, so that long nets
-# into them get diodes here. A diode changes the cells around it, so each
-# round routes again.
-for {set round 1} {$round <= 3} {incr round} {
+# the global-route stage put in the diodes that its wires called for. What
+# the routed wires still break gets one more round here: each round routes
+# the whole block again (55 minutes in the first routed pass), so the
+# stage stops after one and lists what is left.
+set antenna_rounds 1
+for {set round 1} {1} {incr round} {
     utl::redirectStringBegin
-    set violations [check_antennas]
+    set violations [check_antennas -report_file $build/route_antennas_$round.rpt]
     utl::redirectStringEnd
-    puts "route: antenna round $round, $violations nets in violation"
-    if {$violations == 0} {
+    puts "route: antenna check $round, $violations nets in violation"
+    if {$violations == 0 || $round > $antenna_rounds} {
         break
     }
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
     check_placement
     connect_supplies
     detailed_route \

@@ -15,12 +15,16 @@ sdc = ["constraints/drv_func.sdc"]
 name = "shift"
 sdc = ["constraints/drv_shift.sdc"]
 
+# the run-time LEFs that the layout was made with: the kit's, with a gate
+# area on each input pin so that the antenna check sees the SRAM inputs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flowtmp/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flowtmp/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
