@@ -115,6 +115,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - first routed pass
 
+   * - macro edges on the routing grid (no repair)
+     - global route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - macro edges on the routing grid
+
 Records
 -------
 
@@ -127,3 +137,4 @@ Records
    2026-12-20-macro-arrangements
    2026-12-20-floorplan-by-aspect
    2026-12-21-first-routed-pass
+   2026-12-21-macro-edges-on-grid
