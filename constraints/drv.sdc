@@ -117,10 +117,17 @@ if {$::drv_mode ne "shift"} {
     # rst_n is asserted asynchronously and released through its synchronizer,
     # so bound its delay to the registers by one core period
     set_max_delay 12.0 -ignore_clock_latency -from $core_resets
-    # an asynchronous assertion has no hold relation
-    set_false_path -hold -from $core_resets
     # ring_rst_n likewise, released through the ring node's synchronizer
     set_max_delay 12.0 -ignore_clock_latency -from $ring_resets
+}
+if {$::drv_mode eq "func"} {
     # an asynchronous assertion has no hold relation
+    set_false_path -hold -from $core_resets
+    # as above, for the ring reset
     set_false_path -hold -from $ring_resets
 }
+# The flow keeps the resets' removal checks: in the shift mode the ports
+# reach the synchronizers' reset pins, and through the test-mode bypass every
+# other register's, as clocked inputs, and a first sign-off run on a scratch
+# layout found rst_n 2.53 ns short of removal at the synchronizer (run:
+# second routed pass). Hold repair in the flow gives those paths their delay.

@@ -55,6 +55,15 @@ if {$groute_input eq "cts"} {
     # diodes' reroute leave overflow. GRT-0012 and GRT-0015 in the log give
     # the violations and diodes of each iteration.
     repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+
+    # the diodes load the SRAM input nets: one reached 4.15 ns of slew on
+    # din0[31] (run: second routed pass), so slew is repaired once more
+    # repair runs ahead of the incremental update, as above
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $slew_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/congestion_antennas.rpt -allow_congestion
     estimate_parasitics -global_routing
     report_timing_summary
 
