@@ -251,6 +251,13 @@ while {[llength $buffers] > 1} {
 [[lindex $buffers 0] findITerm A] connect [[$block findBTerm scan_en] getNet]
 puts "stitch: scan_en tree of [expr {$level - 1}] levels"
 
+# port buffers
+# every port that switches gets a buffer of its own beside its pin, so that
+# the loads outside stay apart from the logic inside: a first sign-off run on
+# a scratch layout found 78 ports without one (run: second routed pass). The
+# scan ports are buffered with the rest, now that the chains reach them.
+buffer_ports
+
 # repair
 # chain hops across a macro row and the runs to the south pins are long wires
 estimate_parasitics -placement
