@@ -120,8 +120,12 @@ sweep engine. Row 3 is mirrored in y, so that the write ports of the three
 segment memories face band 2, where the accumulator forms the new sums, and
 only the registered read words cross the row from the south band.
 
-Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the global
-routing cell, so that the cells along the pin edge keep their capacity. A
+Each macro's top edge lies on a multiple of 6.9 um from the die's origin,
+the global routing cell, so that no routing cell holds a sliver of macro:
+with the edges 0.8 um above the grid lines, the cells across them kept almost
+no vertical capacity and held all 546 overflows of the first routed pass,
+and on the grid the same placement routed without overflow (run: macro edges
+on the routing grid). A
 macro lower than its row keeps its bottom edge level with the row. Rows are
 cut 2.72 um around each macro, and row pieces shorter than 14 um are removed,
 since the tap rule would leave them without taps. The SRAM outputs drive
@@ -593,10 +597,17 @@ Global route runs 15 rounds of rerouting with the layer adjustments of the
 routability section. The clock tree's non-default rules are removed first,
 because with them each round took ten times as long. Slew (50% margin),
 setup (0.05 ns) and hold (0.06 ns) are then repaired on global-route
-parasitics, the moved cells legalised and their nets routed again, and
-antennas repaired. Detailed routing uses met1 to met4, then repeats antenna
-repair and routing until no antenna violation is left (at most three
-rounds), and fills the rows with filler cells.
+parasitics, and the moved cells legalised and their nets routed again.
+Antennas are repaired next, with diodes and layer jumpers, where a repair
+costs an incremental global route. The diodes load the SRAM input nets, so
+the block is routed again in full, slew repaired once more on those wires,
+and routed a last time. Detailed routing uses met1 to met4; one more antenna
+round on the routed wires follows only if violations remain, since each
+round routes the whole block again, and the rows are then filled.
+
+Ports are buffered in the stitching stage, once the scan chains reach their
+ports, with ``buf_4``, the driving cell that the constraints give the
+inputs.
 
 ``scripts/check_floorplan.tcl`` holds the placed database to these rules:
 the utilization window, the core aspect ratio, the macro orientations, gaps

@@ -256,7 +256,9 @@ puts "stitch: scan_en tree of [expr {$level - 1}] levels"
 # the loads outside stay apart from the logic inside: a first sign-off run on
 # a scratch layout found 78 ports without one (run: second routed pass). The
 # scan ports are buffered with the rest, now that the chains reach them.
-buffer_ports
+# Left to choose, the command took clkdlybuf4s15_1, a delay cell; buf_4 is
+# the driving cell that the constraints give the inputs.
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
 # repair
 # chain hops across a macro row and the runs to the south pins are long wires
