@@ -36,8 +36,11 @@ reset-xcheck:
 
 # every stage to GDS and the views, then every sign-off check and the own
 # checks, which read sign-off's parasitics and power; both always run
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures
+SIGNOFF_ARGS ?=
 signoff: handoff
-	$(SIGNOFF) --out build/signoff/drv -j 8; status=$$?; \
+	$(SIGNOFF) --out build/signoff/drv -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	scripts/own_checks.sh build/signoff/drv || status=1; \
 	exit $$status
 

@@ -56,20 +56,11 @@ if {$groute_input eq "cts"} {
     # the violations and diodes of each iteration.
     repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 
-    # the diodes load the SRAM input nets: one reached 4.15 ns of slew on
-    # din0[31] (run: second routed pass), and a repair on placement
-    # parasitics left it at 3.65 ns. Right after the antenna repair, a
-    # repair on global-route parasitics stopped with EST-0104 (inconsistent
-    # parasitics state) and an incremental update crashed in detailed
-    # placement (signal 11 in GlobalRouter::addDirtyNet), so the block is
-    # routed again in full, repaired on those wires, and routed once more.
-    global_route -congestion_iterations $groute_iterations -allow_congestion
-    estimate_parasitics -global_routing
-    if {[catch {repair_design -slew_margin $slew_margin} message]} {
-        puts "groute: slew repair after the antenna repair stopped: $message"
-    }
-    detailed_placement
-    global_route -congestion_iterations $groute_iterations -congestion_report_file $build/congestion_final.rpt -allow_congestion
+    # the diodes load the SRAM input nets, and slew is repaired on them in
+    # the route stage: in this session, after the antenna repair, repair on
+    # global-route parasitics stopped with EST-0104 (inconsistent parasitics
+    # state), even after a full reroute, and an incremental update crashed
+    # in detailed placement (signal 11 in GlobalRouter::addDirtyNet)
     estimate_parasitics -global_routing
     report_timing_summary
 
