@@ -566,7 +566,8 @@ a pattern through every chain of the stitched netlist in Icarus and checks
 each chain's length at its ``scan_out``.
 
 The stages after stitching are listed below with their wall-clock times in
-the first routed pass on 8 threads (run: first routed pass).
+the second routed pass on 8 threads, 4 for the final views (run: second
+routed pass).
 
 .. list-table::
    :header-rows: 1
@@ -578,20 +579,22 @@ the first routed pass on 8 threads (run: first routed pass).
    * - clock tree
      - ``flow/cts.tcl``
      - ``build/flow/cts.odb``
-     - 115 s
-   * - global route
+     - 80 s
+   * - global route, repair, antennas
      - ``flow/groute.tcl``
      - ``build/flow/groute.odb``
-     - 481 s
-   * - detailed route, antennas, fill
+     - 419 s
+   * - global route and repair again, detailed route, one antenna round,
+       fill
      - ``flow/route.tcl``
      - ``build/flow/route.odb``
-     - 44 min for the first route, 55 min for each antenna round; not
-       finished
+     - 4,009 s: 8 min of global route and repair, 28 min for the first
+       detailed route, 27 min for the antenna round
    * - final database and views
      - ``flow/final.tcl``, ``flow/gds.py``
      - ``build/flow/6_final.odb``, ``6_final.gds``, ``build/handoff/``
-     - not run on a routed database yet
+     - 90 s for the database, netlists, abstract and SPEF, 17 s for the
+       GDS, 24 to 32 s for each corner's model and each mode's constraints
 
 Global route runs 15 rounds of rerouting with the layer adjustments of the
 routability section. The clock tree's non-default rules are removed first,
@@ -599,11 +602,15 @@ because with them each round took ten times as long. Slew (50% margin),
 setup (0.05 ns) and hold (0.06 ns) are then repaired on global-route
 parasitics, and the moved cells legalised and their nets routed again.
 Antennas are repaired next, with diodes and layer jumpers, where a repair
-costs an incremental global route. The diodes load the SRAM input nets, so
-the block is routed again in full, slew repaired once more on those wires,
-and routed a last time. Detailed routing uses met1 to met4; one more antenna
-round on the routed wires follows only if violations remain, since each
-round routes the whole block again, and the rows are then filled.
+costs an incremental global route. The diodes load the SRAM input nets,
+and in the same session a repair after them stopped (EST-0104) or crashed,
+so the route stage, in a session of its own, routes the block globally
+again, repairs slew, setup and hold on those wires and routes it again.
+Detailed routing uses met1 to met4; one more antenna round on the routed
+wires follows if violations remain, and only one, since each round routes
+the whole block again; the rows are then filled. The final stage renames
+the nets that share a name with their driving instance, since a SPEF
+reader takes their nodes for pins of that instance.
 
 Ports are buffered in the stitching stage, once the scan chains reach their
 ports, with ``buf_4``, the driving cell that the constraints give the
