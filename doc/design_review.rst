@@ -87,9 +87,11 @@ their folder under ``tests/cases``.
        memory word. The floorplan carries a crossing table.
      - trial global route and its congestion map (runs record); the
        plan's rows overflow near 45%. With gaps of at least 100 um and the
-       height from the aspect, 546 overflows remain along the row edges and
-       detailed routing finished without violation (run: first routed
-       pass), at 19.1% utilization, which stands open
+       height from the aspect, the first routed pass left 546 overflows in
+       the routing cells across the macro top edges; with the edges on the
+       routing grid none remain and the block routes clean (runs: macro
+       edges on the routing grid, second routed pass), at 20.4%
+       utilization, which stands open
    * - R10
      - 45% by the plan's definition reads 83% as sign-off's
        ``utilisation_pct``, and 45% as the flow's setting would make a
@@ -107,16 +109,21 @@ their folder under ``tests/cases``.
      - ECO scope report of every full run (``scripts/eco_scope.tcl``):
        3.66% on the first clock-tree database; with the base flow's slew
        margin of 50% and hold margin of 60 ps, 0.07% at global route (18
-       nets, 2 hold endpoints; run: first routed pass), not yet measured
-       on a detailed-routed database
+       nets, 2 hold endpoints; run: first routed pass) and 0.82% on the
+       routed block with sign-off's extracted parasitics (275 nets over
+       0.75 ns, 18 hold endpoints under 60 ps; run: second routed pass)
    * - R12
      - Adding 3 mW to each SRAM counts its clock power twice and analyses
        the drop at 72 mW of macro power instead of 30.
      - low
      - Power is added only where a macro's own figure is below 3 mW, and
        the drop record states what was used.
-     - power run, SRAM figures in the drop record (``scripts/sram_power.py``
-       written and seen to fail; the power run has not been made yet)
+     - power run, SRAM figures in the drop record (``scripts/sram_power.py``,
+       seen to fail on a list with one SRAM at 1.018 mW): on the routed
+       block every SRAM's own Liberty power is at least 3.142 mW, so no
+       ``macro_mw`` is added; 41.9 mW of the 70.4 mW are the SRAMs', and the
+       drop is 0.25% (run: second routed pass; estimates, since the SRAM
+       views are typical only)
    * - S1
      - The node raises a request, and ``rst_n`` alone is pulsed before the
        acknowledge arrives. The core never acts on the old request and waits

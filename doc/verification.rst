@@ -151,8 +151,9 @@ Own scripts
        ``m_axis_tlast`` had no reset, and on a copy without the reset of
        ``m_axis_tvalid``
    * - ``scripts/scan_shift.sh``
-     - a pattern shifted through every chain of the stitched netlist, each
-       chain's length at its port
+     - a pattern shifted through every chain of the stitched netlist (in
+       CI) and of the final netlist (``make signoff``), each chain's length
+       at its port
      - on netlists with one chain cut and with two scan inputs swapped
    * - ``scripts/check_floorplan.tcl``
      - utilization, keep-outs, pin sides, macro orientation, chains and
@@ -160,7 +161,8 @@ Own scripts
      - on a database with a turned macro, a moved pin and a met5 wire
    * - ``scripts/check_clock.tcl``
      - clock insertion, skew and clock-net transition at ss_100C_1v60 over
-       every flop and the twenty SRAM clock pins
+       every flop and the twenty SRAM clock pins, on the final database with
+       sign-off's extracted parasitics
      - on a database with a weakened leaf buffer and on one with an SRAM
        clock pin disconnected
    * - ``scripts/eco_scope.tcl``
@@ -179,16 +181,17 @@ fail the run. ``scripts/own_checks.sh`` runs them all on the final layout.
 Gate-level simulation
 ---------------------
 
-Every bench run passed on the synthesized netlist and on the netlist after
-the clock tree, each from three random starts and from all ones (sign-off's
-gatesim check, 22 of 22 items, 257 s), run by hand on the database of the
-first clock tree. It is not yet in CI, and the netlist after routing has not
-been simulated.
+Every bench run passed on the synthesized netlist and on the final netlist
+of the routed block, each from three random starts and from all ones
+(sign-off's gatesim check, 22 of 22 items, in the whole sign-off run of the
+second routed pass). It is not in CI.
 
-On the same netlist sign-off's equivalence check proved the netlist after
-the clock tree equal to the synthesized one in the functional mode (scan
-outputs not compared), and its structure check found no latch, loop,
-constant output, unread input or badly driven net.
+On the same final netlist sign-off's equivalence check proved it equal to
+the synthesized one in the functional mode (scan outputs not compared), its
+RTL check matched it to the RTL (156 of 14,684 compare points on 20,000
+random cycles rather than a proof), and its structure check found no latch,
+loop, constant output, unread input or badly driven net (run: second routed
+pass).
 
 Coverage over the bench runs is 99.71% of lines and 99.18% of branches, and
 runs in CI. The lines not reached are two default arms of state machines for

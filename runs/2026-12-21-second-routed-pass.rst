@@ -149,3 +149,111 @@ instance ``clock_leaf_29``. The final stage now renames such nets with a
 
 .. image:: images/second-routed-pass.png
    :alt: the routed block, with the ten SRAMs in three rows and the logic in the bands between them
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran every check on the final
+database and GDS, both modes, at the slow, typical and fast corners, in
+1,718 s on eight threads (drc the longest, 1,587 s from the start)::
+
+    PASS  placement    4 of 4 items passed, 159 s
+    PASS  parasitics   3 of 3 items passed, 216 s
+    FAIL  electrical   11 of 19 items passed, 216 s
+            fail slew/func/ss_100C_1v60: 68 pins over; worst u_ram_seg4/u_sram/din0[31] 3.198 ns (at most 1.5), u_ram_sweep0/u_sram/din0[31] 3 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_ram_above_int/u_sram/dout1[6] 30.18 fF (at most 27.56)
+            fail slew/func/tt_025C_1v80: 2 pins over; worst u_ram_seg4/u_sram/din0[31] 1.675 ns (at most 1.5), u_ram_sweep0/u_sram/din0[31] 1.558 ns (at most 1.5)
+    FAIL  slack        47 of 48 items passed, 222 s
+            fail setup/func/ss_100C_1v60: -0.025238 ns (at least 0), s_axis_tuser[0] to u_stream_in/next_x[7]$_DFFE_PN0P_/D; 2 of 11387 endpoints miss, by 0.02741 ns in all
+    FAIL  antenna      0 of 1 items passed, 273 s
+            fail nets: 20 nets break an antenna rule: u_ram_above_disp/net4668 on met3 at u_ram_above_disp/u_sram/addr1[4] (ratio 8442.00, at most 3308.48), ...
+    PASS  routing      5 of 5 items passed, 432 s
+    PASS  clocks       16 of 16 items passed, 434 s
+    PASS  power        4 of 4 items passed, 574 s
+    PASS  ir           2 of 2 items passed, 643 s
+    PASS  lvs          11 of 11 items passed, 993 s
+    PASS  drc          3 of 3 items passed, 1587 s
+    SIGNOFF FAIL drv (not signed off): 26 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+(The electrical items of the shift mode repeat those of the functional
+mode.) Main figures, written to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, functional, ss / tt / ff
+     - -0.025 / +3.233 / +4.286 ns
+   * - setup slack, shift, ss
+     - +4.563 ns
+   * - hold slack, worst (ff, both modes)
+     - +0.013 ns
+   * - clock latency (mean arrival, clk, ss), skew, port skew
+     - 2.991 ns, 0.696 ns, 0.343 ns
+   * - clock pin slew at tt
+     - 116 ps
+   * - power, of it SRAMs, clock
+     - 70.39 mW, 41.90 mW, 13.06 mW
+   * - IR drop
+     - 0.25% (4.4 mV)
+   * - cell area (no fill or tap), placed cells
+     - 309,148 um2, 35,687
+   * - signal wire, vias
+     - 1.90 m, 246,014
+   * - DRC, router violations
+     - 0, 0
+
+Hold is met everywhere, the shift mode's removal checks with it: the flow's
+hold repair put a delay gate of 1.02 ns on ``rst_n`` (``hold5069``,
+``dlygate4sd3_1``), and the synchronizer's removal check passes by
++0.586 ns at ss_100C_1v60 in the shift mode (-2.53 ns on the scratch
+layout, whose tree was another).
+
+The setup miss and part of the slew misses come from the last antenna round,
+whose diodes follow the route stage's repair (+0.103 ns and no slew
+violation but ``din0[31]`` before the round). The one net that repair left,
+``seg_wr_data[159]``, stays the worst.
+
+Own checks
+----------
+
+``scripts/own_checks.sh`` on the final database, with sign-off's extracted
+parasitics. The clock check first read the parasitics that the database's
+global-route guides give (insertion 2.613 ns, skew 1.073 ns); it now reads
+sign-off's slow-corner SPEF, like the ECO scope::
+
+    reset_xcheck: pass (0.42 s)
+    scan_shift: pass (25.17 s)
+    floorplan: pass (10.11 s)
+      pending utilization: the core is larger than the target needs
+    clock: pending (26.46 s)
+      clk: 4621 sinks, insertion 3.549 ns at u_plane_accum/write_x_low[10]$_DFF_P_/CLK, earliest 2.810 ns at u_ram_rdisp/u_sram/clk0, skew 0.739 ns, clock transition 0.897 ns at clock_delay_67/A
+      miss: clk insertion 3.549 ns over 3.0 ns
+      miss: clk skew 0.739 ns over 0.70 ns
+      miss: clk transition 0.897 ns over 0.75 ns
+      ring_clk: 74 sinks, insertion 1.218 ns at u_ring_node/access_write_data[12]$_DFFE_PP_/CLK, earliest 1.199 ns at u_ring_node/ring_out_data[7]$_DFF_PN0_/CLK, skew 0.019 ns, clock transition 0.190 ns at clkbuf_3_2__f_ring_clk/A
+    eco_scope: pass (43.85 s)
+      eco_scope: 275 nets over 0.75 ns, 18 hold endpoints under 60 ps, 35697 instances, share 0.82%, within the limit of 4%, under the base flow's 3%
+    sram_power: pass (1.24 s)
+      sram_power: 10 of 10 SRAMs in the list, lowest total 3.142 mW at u_ram_above_disp/u_sram, every total at least 3 mW
+    OWN CHECKS PASS
+
+Utilization by the plan's definition is 20.4% routed. The clock tree was
+balanced to 3.107 ns on placement parasitics (2.993 ns in the first routed
+pass) and ends at 3.549 ns: its runs across the macro rows lengthen in
+routing, and the transition miss sits on a delay cell's input at the end of
+such a run.
+
+Fixes for the next run
+----------------------
+
+- Repair setup, hold and slew once more after the antenna round on the
+  routed wires, or repair antennas on the routed wires with jumpers and
+  diodes placed beside the pins only, so that the round moves no timing.
+- Find why repair leaves ``seg_wr_data[159]``; give the SRAM input nets a
+  buffer beside the pin, which also shortens the wire that the pin's small
+  gate area must carry.
+- Balance the clock tree on global-route parasitics, with repeaters on the
+  runs that cross a macro row, and a target under 3.0 ns with the routing's
+  growth allowed for.

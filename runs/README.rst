@@ -125,6 +125,26 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - macro edges on the routing grid
 
+   * - second routed pass, global route after repair and antennas
+     - global route
+     - -0.045
+     - -0.26
+     - -0.105
+     - 0
+     - -
+     - -
+     - second routed pass
+
+   * - second routed pass, sign-off (extracted)
+     - sign-off
+     - -0.025
+     - -0.03
+     - 0.013
+     - -
+     - 0
+     - 335,897 (309,148 without taps)
+     - second routed pass
+
 Records
 -------
 
@@ -138,3 +158,4 @@ Records
    2026-12-20-floorplan-by-aspect
    2026-12-21-first-routed-pass
    2026-12-21-macro-edges-on-grid
+   2026-12-21-second-routed-pass

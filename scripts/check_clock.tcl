@@ -12,8 +12,25 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
-set parasitics [estimate_available_parasitics]
-puts "check_clock: ss_100C_1v60, parasitics estimated from $parasitics"
+# parasitics
+# on a routed database the extracted SPEF of the slow corner, which
+# sign-off writes; a SPEF that names a net or pin the database lacks only
+# warns, so any such warning stops the check
+if {[info exists ::env(SPEF_SLOW)]} {
+    utl::teeStringBegin
+    set failed [catch {read_spef $::env(SPEF_SLOW)} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "check_clock: $message"
+    }
+    if {[regexp {\[WARNING (STA|ORD)-[0-9]+\][^\n]*} $log warning]} {
+        error "check_clock: $warning"
+    }
+    puts "check_clock: ss_100C_1v60, parasitics read from $::env(SPEF_SLOW)"
+} else {
+    set parasitics [estimate_available_parasitics]
+    puts "check_clock: ss_100C_1v60, parasitics estimated from $parasitics"
+}
 
 set max_insertion 3.0
 set max_skew 0.7

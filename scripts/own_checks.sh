@@ -12,7 +12,7 @@ checks=(
   "reset_xcheck scripts/reset_xcheck.sh"
   "scan_shift scripts/scan_shift.sh build/flow/6_final.v"
   "floorplan env CHECK_DB=$final CHECK_STAGE=routed $openroad scripts/check_floorplan.tcl"
-  "clock env CHECK_DB=$final $openroad scripts/check_clock.tcl"
+  "clock env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef $openroad scripts/check_clock.tcl"
   "eco_scope env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef SPEF_FAST=$signoff_out/parasitics/ff_n40C_1v95.spef $openroad scripts/eco_scope.tcl"
   "sram_power python3 scripts/sram_power.py $signoff_out"
 )
