@@ -47,7 +47,9 @@ towards minus infinity. ``sat(v)`` limits a confidence to the range 0 to 15.
 
 The window was planned at 3 and set to 5 after the first synthesis, because
 the block came out well under its planned size at every window (the runs
-record gives the counts). The row-above window covers the offsets *j* from
+record gives the counts). The planned size is therefore about 24,500 cells,
+the first synthesis at a window of 5, with a ceiling of 49,000 in the
+sign-off limits. No logic is added or removed to reach a cell count. The row-above window covers the offsets *j* from
 ``-floor((ABOVE_WINDOW-1)/2)`` to ``floor(ABOVE_WINDOW/2)``, so a window of 3
 covers -1, 0 and 1, and a window of 2 covers 0 and 1.
 

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+# planned size: about 24,500 cells at the first synthesis with the row-above
+# window at its largest; the ceiling is twice that
+cells = 49000
 
 [limits]
 ir_drop_pct = 3
@@ -56,3 +58,16 @@ top_layer = "met4"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1050000
+
+# the outline that 45% utilization of the core outside the macros gives,
+# with the routed standard-cell area at RTL freeze and the flow's die margins
+[[goal]]
+figure = "die_area_um2"
+max = 3470000
+
+# width about 1.3 times height
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.2
+max = 1.4

@@ -32,7 +32,7 @@ and power and IR drop on the SRAMs' Liberty power: those are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,610 cycles | bench `test=workload`, second routed pass |
-| Size | about 36,000 cells | 24,490 cells synthesized; 35,687 placed cells at sign-off (fill and taps aside, 8,327 antenna diodes included) | second routed pass |
+| Size | about 24,500 cells planned, at most 49,000 | 24,490 cells synthesized; 35,687 placed cells at sign-off (fill and taps aside, 8,327 antenna diodes included) | second routed pass |
 | Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.025 ns on 2 of 11,387 endpoints (sign-off, functional mode); shift mode +4.56 ns | second routed pass |
 | Hold, every corner and mode | met | +0.013 ns at ff_n40C_1v95 (sign-off); removal in the shift mode met | second routed pass |
 | Ring clock and scan shift | 50 ns | met in both modes at every corner (sign-off) | second routed pass |
