@@ -4,7 +4,8 @@ set netlist $build/1_synth.v
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_masters {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8}
-set thread_count 8
+# the thread count is pinned, since a stage repeats exactly only at a fixed count
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # floorplan targets
 set target_utilization 0.45

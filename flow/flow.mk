@@ -7,7 +7,8 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 # only sign-off and the hand-off views read
 FLOW_SDC := constraints/drv.sdc
 FLOW_MODE_SDC := constraints/drv_func.sdc constraints/drv_shift.sdc
-FLOW_THREADS := 8
+FLOW_THREADS ?= 8
+export FLOW_THREADS
 FLOW_SRAMS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
 FLOW_MACRO_VIEWS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(sram).lef $(FLOW_VIEWS)/$(sram).lib)
 
