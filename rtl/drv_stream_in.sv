@@ -55,6 +55,25 @@ module drv_stream_in (
     logic [4:0]  gap_after;
   } beat_t;
 
+  typedef struct packed {
+    logic [63:0] data;
+    logic [2:0]  user;
+    logic        last;
+  } port_beat_t;
+
+  // port registers and held beats
+  port_beat_t port_beat;
+  logic       port_valid_raw;
+  logic       port_ready;
+  logic       port_valid;
+  port_beat_t held [2];
+  logic [1:0] held_count;
+  logic [1:0] held_count_next;
+  port_beat_t front;
+  logic       front_valid;
+  logic       frame_ready;
+  logic       frame_ready_next;
+
   // frame state at the input
   logic [9:0] accept_width;
   logic [8:0] accept_height;
@@ -105,9 +124,53 @@ module drv_stream_in (
   logic       beat_frame_end;
   logic [4:0] row_gap;
 
-  assign accept = s_axis_tvalid && s_axis_tready;
-  assign beat_sof = s_axis_tuser[0];
-  assign bad_pass = s_axis_tuser[2:1] == 2'd3;
+  // Every stream input is captured in a register at the port, so that its
+  // 4.8 ns input delay meets no logic. Beats that the frame logic cannot take
+  // yet wait in a two-beat buffer, and s_axis_tready falls before it can
+  // overflow, whatever s_axis_tvalid does.
+  always_ff @(posedge clk) begin
+    port_beat.data <= s_axis_tdata;
+    port_beat.user <= s_axis_tuser;
+    port_beat.last <= s_axis_tlast;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid_raw <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_valid_raw <= s_axis_tvalid;
+      port_ready <= s_axis_tready;
+    end
+  end
+
+  assign port_valid = port_valid_raw && port_ready;
+  assign front = (held_count != 2'd0) ? held[0] : port_beat;
+  assign front_valid = held_count != 2'd0 || port_valid;
+  assign held_count_next = held_count + 2'(port_valid) - 2'(accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= 2'd0;
+    end else begin
+      held_count <= held_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && held_count == 2'd2) begin
+      held[0] <= held[1];
+    end else if (port_valid && (held_count == 2'd0 ? !accept : accept)) begin
+      held[0] <= port_beat;
+    end
+    if (port_valid && (held_count == 2'd1 ? !accept : held_count == 2'd2)) begin
+      held[1] <= port_beat;
+    end
+  end
+
+  assign accept = front_valid && frame_ready;
+  assign beat_sof = front.user[0];
+  assign bad_pass = front.user[2:1] == 2'd3;
   assign start_frame = accept && beat_sof && !bad_pass;
   assign drop = accept && (beat_sof ? bad_pass : !frame_active);
   assign pixel_accept = accept && !drop;
@@ -115,7 +178,7 @@ module drv_stream_in (
 
   assign beat_width = beat_sof ? width : accept_width;
   assign beat_height = beat_sof ? height : accept_height;
-  assign beat_pass = beat_sof ? s_axis_tuser[2:1] : accept_pass;
+  assign beat_pass = beat_sof ? front.user[2:1] : accept_pass;
   assign reverse = beat_pass == 2'd2;
   assign beat_u = beat_sof ? 10'd0 : next_u;
   assign beat_v = beat_sof ? 9'd0 : next_v;
@@ -125,21 +188,21 @@ module drv_stream_in (
   // line and frame checks
   assign column_end = beat_u == beat_width - 10'd1;
   assign row_end = beat_v == beat_height - 9'd1;
-  assign bad_line = s_axis_tlast != column_end;
-  assign line_end = s_axis_tlast && column_end;
+  assign bad_line = front.last != column_end;
+  assign line_end = front.last && column_end;
   assign beat_frame_end = line_end && row_end;
   assign line_abort = pixel_accept && bad_line;
   assign row_gap = (beat_width < 10'(ROW_SPACING)) ? 5'(ROW_SPACING - beat_width) : 5'd0;
 
   always_comb begin
-    incoming.data = s_axis_tdata;
+    incoming.data = front.data;
     incoming.pass = beat_pass;
     incoming.u = beat_u;
     incoming.v = beat_v;
     incoming.x = beat_x;
     incoming.y = beat_y;
     incoming.sof = beat_sof;
-    incoming.last = s_axis_tlast || bad_line;
+    incoming.last = front.last || bad_line;
     incoming.line_flag = bad_line;
     incoming.frame_end = beat_frame_end;
     incoming.gap_after = (line_end && !row_end) ? row_gap : 5'd0;
@@ -165,7 +228,7 @@ module drv_stream_in (
       if (start_frame) begin
         accept_width <= width;
         accept_height <= height;
-        accept_pass <= s_axis_tuser[2:1];
+        accept_pass <= front.user[2:1];
       end
 
       // coordinate counters, pass 3 counting down
@@ -242,6 +305,7 @@ module drv_stream_in (
       spacing_count <= 5'd0;
       sof_granted <= 1'b0;
       issue_gap <= 5'd0;
+      frame_ready <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       sof_wait <= sof_wait_next;
@@ -257,9 +321,12 @@ module drv_stream_in (
       end else if (issue_gap != 5'd0) begin
         issue_gap <= issue_gap - 5'd1;
       end
-      s_axis_tready <= !sof_wait_next && !end_wait_next && !hold && credit_ok && spacing_next == 5'd0 && skid_count_next != 2'd2;
+      frame_ready <= frame_ready_next;
+      s_axis_tready <= held_count_next + 2'(s_axis_tready) <= 2'd1;
     end
   end
+
+  assign frame_ready_next = !sof_wait_next && !end_wait_next && !hold && credit_ok && spacing_next == 5'd0 && skid_count_next != 2'd2;
 
   // pixel bus
   always_ff @(posedge clk or negedge rst_n) begin
