@@ -32,8 +32,10 @@ if {$::drv_mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 if {$::drv_mode eq "shift"} {
-    # the shift mode holds scan and the reset bypass on
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # The shift mode holds the reset bypass on. scan_en stays a timed input at
+    # the shift budget, so that its tree to every scan flop and clock gate is
+    # checked.
+    set_case_analysis 1 [get_ports test_mode]
 }
 
 # drivers and loads
@@ -90,9 +92,20 @@ if {$::drv_mode eq "shift"} {
 }
 if {$::drv_mode eq "flow"} {
     # scan_en and test_mode change only in test, where both clocks run at
-    # 50 ns and the shift mode times them, and the functional mode holds them
-    # at 0. The flow leaves their setup untimed at 12 ns and keeps their hold.
+    # 50 ns and the shift mode times scan_en, and the functional mode holds
+    # them at 0. The flow leaves their setup untimed at 12 ns and keeps their
+    # hold, and repair_design buffers the scan_en tree by slew and fanout.
     set_false_path -setup -from $scan_controls
+}
+if {$::drv_mode eq "shift"} {
+    # scan_en also reaches the ring chain's flops, so it gets the ring
+    # clock's budget as well
+    set_input_delay {*}$ring_clock -max 25.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_clock -min 0.0 -add_delay [get_ports scan_en]
+    # the core clock's budget does not apply at the ring chain, and the ring
+    # clock's not at the core chains; each is timed by the other delay
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 set_input_delay {*}$ring_clock -max 25.0 $ring_side_inputs
 set_input_delay {*}$ring_clock -min 0.0 $ring_side_inputs
