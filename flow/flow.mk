@@ -18,7 +18,8 @@ FLOW_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exi
 # stage inputs, by content
 FLOW_INPUTS_views := flow/macro_views.py \
     $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef \
-        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib \
+        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/$(sram).spice)
 FLOW_INPUTS_synth := $(FLOW_RTL) flow/config.mk $(FLOW_MACRO_VIEWS)
 FLOW_INPUTS_floorplan := $(FLOW_BUILD)/1_synth.v flow/common.tcl flow/floorplan.tcl $(FLOW_SDC)
 FLOW_INPUTS_pdn := $(FLOW_BUILD)/floorplan.odb flow/common.tcl flow/pdn.tcl
