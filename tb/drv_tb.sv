@@ -4,6 +4,9 @@ module drv_tb;
 
   localparam int ROW_SPACING = 16;
   localparam int CLEAR_CYCLES = 512;
+  localparam int HELD_BEATS = 2;
+  localparam int SEGMENTS = 512;
+  localparam int EMPTY_SEGMENT_CYCLES = 12;
   localparam int START_CYCLES = 4;
   localparam int FRAME_CYCLE_LIMIT = 1050000;
   localparam int SHOWN_ERRORS = 20;
@@ -281,11 +284,11 @@ module drv_tb;
   int malformed_count = 0;
   int dropped_count = 0;
   int dropped_total = 0;
-  longint ready_low_until = 0;
   longint pass1_start_cycle = 0;
   longint pass1_end_cycle = 0;
   longint pass2_start_cycle = 0;
-  longint column_cycle [640];
+  longint column_taken [640];
+  longint last_taken = 0;
   bit data_check = 0;
   bit crc_mode = 0;
 
@@ -299,6 +302,27 @@ module drv_tb;
   } expect_t;
 
   expect_t expect_queue [$];
+
+  // port holds
+  typedef struct {
+    longint start;
+    longint ends;
+    string what;
+    bit reported;
+  } hold_t;
+
+  hold_t port_holds [$];
+
+  // spacing checks wait for the beat three places on
+  typedef struct {
+    bit armed;
+    longint above;
+    int pass;
+    int column;
+    int line;
+  } spacing_t;
+
+  spacing_t spacing_checks [HELD_BEATS + 2];
 
   function automatic logic [15:0] model_status();
     return {11'd0, 1'b0, frame_active, 2'(sequence_state), planes_valid};
@@ -349,7 +373,10 @@ module drv_tb;
     frames_count = 0;
     malformed_count = 0;
     dropped_count = 0;
-    ready_low_until = 0;
+    port_holds.delete();
+    foreach (spacing_checks[i])
+      spacing_checks[i].armed = 0;
+    last_taken = 0;
     expect_queue.delete();
     holding = 0;
     line_crc = 32'hFFFF_FFFF;
@@ -362,6 +389,33 @@ module drv_tb;
   function automatic void drop_beat();
     dropped_count++;
     dropped_total++;
+  endfunction
+
+  // the port takes up to two beats after the one that starts a hold, and is low from the third cycle until the hold ends
+  function automatic void start_hold(input longint ends, input string what);
+    hold_t hold;
+    hold.start = cycle;
+    hold.ends = ends;
+    hold.what = what;
+    hold.reported = 0;
+    if (ends > cycle + HELD_BEATS + 1)
+      port_holds.push_back(hold);
+  endfunction
+
+  function automatic void check_holds();
+    string event_name;
+    foreach (port_holds[i])
+      if (!port_holds[i].reported && cycle > port_holds[i].start + HELD_BEATS && cycle < port_holds[i].ends
+          && s_axis_tready !== 1'b0) begin
+        port_holds[i].reported = 1;
+        event_name = "s_axis_tready high";
+        if (s_axis_tvalid === 1'b1)
+          event_name = "beat accepted";
+        fail($sformatf("%s %0d cycles after %s", event_name, cycle - port_holds[i].start, port_holds[i].what));
+      end
+    for (int i = port_holds.size() - 1; i >= 0; i--)
+      if (port_holds[i].ends <= cycle)
+        port_holds.delete(i);
   endfunction
 
   function automatic void abort_frame();
@@ -383,8 +437,8 @@ module drv_tb;
       frame_flagged = 0;
       sequence_state = 0;
       planes_valid = 0;
-      ready_low_until = cycle + CLEAR_CYCLES;
       pass1_start_cycle = cycle;
+      start_hold(last_taken + CLEAR_CYCLES - 1, "a pass 1 start of frame, while the sums clear");
     end
     else begin
       frame_flagged = sequence_state != pass;
@@ -403,6 +457,9 @@ module drv_tb;
       planes_valid = 1;
       sequence_state = 1;
       pass1_end_cycle = cycle;
+
+      // the shortest solve has no weighted segment
+      start_hold(last_taken + SEGMENTS * EMPTY_SEGMENT_CYCLES - 1, "the last beat of a pass 1, while the solve runs");
     end
     else if (frame_pass == 1) begin
       if (!frame_flagged)
@@ -419,10 +476,24 @@ module drv_tb;
     expect_t expected;
     bit line_end;
     bit malformed;
+    int slot;
+    int earlier;
+    longint taken;
     accepted_beats++;
-    if (cycle < ready_low_until)
-      fail($sformatf("beat accepted %0d cycles after a pass 1 start of frame, while the sums clear",
-                     cycle - pass1_start_cycle));
+
+    // Only the port register and the two-beat buffer lie ahead of the frame logic, so the beat three places back
+    // was taken by now. The earliest cycle of the line above against this one bounds the spacing from above.
+    slot = accepted_beats % $size(spacing_checks);
+    earlier = (accepted_beats + 1) % $size(spacing_checks);
+    if (spacing_checks[earlier].armed && cycle - spacing_checks[earlier].above < ROW_SPACING)
+      fail($sformatf("pass %0d column %0d of line %0d taken at most %0d cycles after the line above",
+                     spacing_checks[earlier].pass + 1, spacing_checks[earlier].column, spacing_checks[earlier].line,
+                     cycle - spacing_checks[earlier].above));
+    spacing_checks[earlier].armed = 0;
+    spacing_checks[slot].armed = 0;
+    taken = cycle + 1 > last_taken + 1 ? cycle + 1 : last_taken + 1;
+    last_taken = taken;
+
     if (user[0] && user[2:1] == 2'd3) begin
       if (frame_active)
         abort_frame();
@@ -441,10 +512,9 @@ module drv_tb;
 
     line_end = column == frame_width - 1;
     malformed = last != line_end;
-    if (row > 0 && cycle - column_cycle[column] < ROW_SPACING)
-      fail($sformatf("pass %0d column %0d of line %0d accepted %0d cycles after the line above",
-                     frame_pass + 1, column, row, cycle - column_cycle[column]));
-    column_cycle[column] = cycle;
+    if (row > 0)
+      spacing_checks[slot] = '{1, column_taken[column], frame_pass, column, row};
+    column_taken[column] = taken;
     frame_last_cycle = cycle;
 
     expected.user = {frame_flagged | malformed, 2'(frame_pass), frame_beat == 0};
@@ -463,6 +533,9 @@ module drv_tb;
       row++;
       if (row == frame_height)
         complete_frame();
+      else if (frame_width < ROW_SPACING)
+        start_hold(taken + ROW_SPACING - frame_width,
+                   $sformatf("the last beat of pass %0d line %0d, within the row spacing", frame_pass + 1, row - 1));
     end
     else
       column++;
@@ -603,6 +676,7 @@ module drv_tb;
         held_data = m_axis_tdata;
         held_user = m_axis_tuser;
         held_last = m_axis_tlast;
+        check_holds();
         if (s_axis_tvalid && s_axis_tready)
           input_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
         if (m_axis_tvalid && m_axis_tready)
@@ -1920,8 +1994,8 @@ module drv_tb;
     seed_random();
     fill_crc_table();
     model_reset();
-    foreach (column_cycle[i])
-      column_cycle[i] = 0;
+    foreach (column_taken[i])
+      column_taken[i] = 0;
 
     // reset both domains, and judge the ports only once the reset has acted
     repeat (3)
