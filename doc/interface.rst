@@ -180,14 +180,12 @@ Flow control
 
 Every stream input is captured in a register at the port, and the frame
 logic works on the registered beat a cycle later, so each of the holds above
-reaches the port late. Up to two beats after the beat that starts a hold
-(a start of frame, the last beat of a line or of a pass 1 frame) are
-accepted and kept in a two-beat buffer, and the frame logic takes them when
-the hold ends. ``s_axis_tready`` is therefore low at the latest from the
-third cycle after that beat was accepted, and the hold's length is counted
-at the frame logic, so the beats are processed exactly as if the port had
-waited. ``s_axis_tready`` also falls whenever the buffer could not take two
-more beats.
+reaches the port a cycle late. The beat after the one that starts a hold (a
+start of frame, the last beat of a line or of a pass 1 frame) can already be
+accepted. It is kept in a buffer and processed when the hold ends, exactly
+as if the port had waited. ``s_axis_tready`` is therefore low from the
+second cycle after the beat that starts a hold until the hold has ended and
+the buffer is empty, which adds a cycle or two at the port to each hold.
 
 The output never waits for the input. A 640 by 480 frame takes at most
 1,050,000 cycles through all three passes and the solve when both streams

@@ -125,9 +125,10 @@ module drv_stream_in (
   logic [4:0] row_gap;
 
   // Every stream input is captured in a register at the port, so that its
-  // 4.8 ns input delay meets no logic. Beats that the frame logic cannot take
-  // yet wait in a two-beat buffer, and s_axis_tready falls before it can
-  // overflow, whatever s_axis_tvalid does.
+  // 4.8 ns input delay meets no logic. The frame logic sees each beat a cycle
+  // late, so the beat after one that starts a hold can already be accepted.
+  // It waits in the held buffer, and s_axis_tready stays low until the
+  // buffer is empty and the frame logic can take beats.
   always_ff @(posedge clk) begin
     port_beat.data <= s_axis_tdata;
     port_beat.user <= s_axis_tuser;
@@ -322,7 +323,7 @@ module drv_stream_in (
         issue_gap <= issue_gap - 5'd1;
       end
       frame_ready <= frame_ready_next;
-      s_axis_tready <= held_count_next + 2'(s_axis_tready) <= 2'd1;
+      s_axis_tready <= frame_ready_next && held_count_next == 2'd0;
     end
   end
 
