@@ -27,8 +27,8 @@ FLOW_INPUTS_tap := $(FLOW_BUILD)/pdn.odb flow/common.tcl flow/tap.tcl
 FLOW_INPUTS_scan := $(FLOW_BUILD)/tap.odb flow/common.tcl flow/scan.tcl $(FLOW_SDC)
 FLOW_INPUTS_place := $(FLOW_BUILD)/scan.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
 FLOW_INPUTS_stitch := $(FLOW_BUILD)/place.odb flow/common.tcl flow/stitch.tcl $(FLOW_SDC)
-FLOW_INPUTS_cts := $(FLOW_BUILD)/stitch.odb flow/common.tcl flow/cts.tcl $(FLOW_SDC)
-FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl $(FLOW_SDC)
+FLOW_INPUTS_cts := $(FLOW_BUILD)/stitch.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $(FLOW_SDC)
+FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl flow/clock_balance.tcl $(FLOW_SDC)
 FLOW_INPUTS_route := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/route.tcl $(FLOW_SDC)
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
 
@@ -65,7 +65,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).md5
 	@mkdir -p $(FLOW_BUILD)/log
 	/usr/bin/time -f "$(1): %e s" $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/log/$(1).log 2>&1 \
 	    || { rm -f $$@; tail -30 $(FLOW_BUILD)/log/$(1).log; exit 1; }
-	@grep -h "^$(1):\|^timing:\|^floorplan:\|^groute:\|^route:\|^cts:" $(FLOW_BUILD)/log/$(1).log
+	@grep -h "^$(1):\|^timing:\|^floorplan:\|^groute:\|^route:\|^cts:\|^balance:\|^place:" $(FLOW_BUILD)/log/$(1).log
 endef
 $(foreach stage,floorplan pdn tap scan place stitch cts groute route,$(eval $(call flow_stage,$(stage))))
 

@@ -48,13 +48,40 @@ if {$groute_input eq "cts"} {
     puts "groute: [expr {[llength [$block getInsts]] - $initial_cells}] cells from repair"
     report_timing_summary
 
+    # clock balance on global-route parasitics
+    # the tree is balanced on placement parasitics, and its runs around the
+    # macro rows ended up to 0.44 ns later once routed (run: second routed
+    # pass), so early branches get their delay cells again on these wires.
+    # Each round's cells are legalised and routed before the next estimate.
+    # The balance comes after the repair, since repair_design stops with
+    # EST-0104 (inconsistent parasitics state) once the session has routed
+    # incrementally, even after a full reroute. The route stage repairs
+    # again with the delay cells in place.
+    source flow/clock_balance.tcl
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    proc route_new_cells {} {
+        detailed_placement
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+    global_route -start_incremental
+    balance_clock_tree clock_rebalance_ route_new_cells 4
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    puts "groute: $::balance_delay_count delay cells from the clock balance"
+    estimate_parasitics -global_routing
+    report_timing_summary
+
     # antennas
     # repaired here, where a repair costs an incremental global route; on the
     # routed wires each round cost a full detailed route of 55 minutes (run:
-    # first routed pass). -allow_congestion keeps the stage going should the
-    # diodes' reroute leave overflow. GRT-0012 and GRT-0015 in the log give
-    # the violations and diodes of each iteration.
-    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+    # first routed pass). Layer jumpers come first, since they add no load,
+    # and diodes only where a jumper cannot serve. -allow_congestion keeps the
+    # stage going should the reroute leave overflow. GRT-0012 and GRT-0015 in
+    # the log give the violations and diodes of each iteration.
+    repair_antennas -jumper_only -iterations 3 -ratio_margin 30 -allow_congestion
+    repair_antennas -diode_only -iterations 3 -ratio_margin 30 -allow_congestion
 
     # the diodes load the SRAM input nets, and slew is repaired on them in
     # the route stage: in this session, after the antenna repair, repair on

@@ -53,7 +53,8 @@ for {set round 1} {1} {incr round} {
     if {$violations == 0 || $round > $antenna_rounds} {
         break
     }
-    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+    # on routed wires the router takes one iteration at a time (GRT-0121)
+    repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
     check_placement
     connect_supplies
     detailed_route \
