@@ -8,6 +8,7 @@ SIGNOFF := signoff run signoff/drv.toml
 all: place
 
 include flow/flow.mk
+-include flow/eco.mk
 include flow/handoff.mk
 
 # what continuous integration runs
@@ -39,7 +40,7 @@ reset-xcheck:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures
 SIGNOFF_ARGS ?=
-signoff: handoff
+signoff: handoff-drv
 	$(SIGNOFF) --out build/signoff/drv -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	scripts/own_checks.sh build/signoff/drv || status=1; \
 	exit $$status

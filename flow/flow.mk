@@ -34,11 +34,12 @@ FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
 .PHONY: synth floorplan pdn tap scan place stitch cts groute route route-image check-floorplan check-clock flow-force
 
 # a stamp changes only when the content of an input does, so that a stage
-# reruns on a changed input and not on a touched one
+# reruns on a changed input and not on a touched one. A stage of another
+# revision gives its own build folder and inputs.
 define flow_stamp
-$(FLOW_BUILD)/stamps/$(1).md5: $(FLOW_INPUTS_$(1)) flow-force
+$(or $(2),$(FLOW_BUILD))/stamps/$(1).md5: $(or $(3),$(FLOW_INPUTS_$(1))) flow-force
 	@mkdir -p $$(@D)
-	@md5sum $(FLOW_INPUTS_$(1)) | cmp -s - $$@ || md5sum $(FLOW_INPUTS_$(1)) > $$@
+	@md5sum $(or $(3),$(FLOW_INPUTS_$(1))) | cmp -s - $$@ || md5sum $(or $(3),$(FLOW_INPUTS_$(1))) > $$@
 endef
 $(foreach stage,views synth floorplan pdn tap scan place stitch cts groute route image,$(eval $(call flow_stamp,$(stage))))
 
