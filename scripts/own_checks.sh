@@ -2,15 +2,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/own_checks
-final=build/flow/6_final.odb
 openroad="env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 4"
 signoff_out=${1:-build/signoff/drv}
+revision=${2:-drv}
+case $revision in
+  drv) final_build=build/flow; out=build/own_checks ;;
+  drv_eco) final_build=build/eco; out=build/own_checks_eco ;;
+  *) echo "own checks: unknown revision $revision"; exit 1 ;;
+esac
+final=$final_build/6_final.odb
 mkdir -p "$out"
 
 checks=(
   "reset_xcheck scripts/reset_xcheck.sh"
-  "scan_shift scripts/scan_shift.sh build/flow/6_final.v"
+  "scan_shift scripts/scan_shift.sh $final_build/6_final.v"
   "floorplan env CHECK_DB=$final CHECK_STAGE=routed $openroad scripts/check_floorplan.tcl"
   "clock env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef $openroad scripts/check_clock.tcl"
   "eco_scope env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef SPEF_FAST=$signoff_out/parasitics/ff_n40C_1v95.spef $openroad scripts/eco_scope.tcl"
