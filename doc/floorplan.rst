@@ -566,8 +566,8 @@ a pattern through every chain of the stitched netlist in Icarus and checks
 each chain's length at its ``scan_out``.
 
 The stages after stitching are listed below with their wall-clock times in
-the second routed pass on 8 threads, 4 for the final views (run: second
-routed pass).
+the second routed pass on 8 threads, 2 for the final database and views
+(run: second routed pass).
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +592,10 @@ routed pass).
        detailed route, 27 min for the antenna round
    * - final database and views
      - ``flow/final.tcl``, ``flow/gds.py``
-     - ``build/flow/6_final.odb``, ``6_final.gds``, ``build/handoff/``
-     - 90 s for the database, netlists, abstract and SPEF, 17 s for the
-       GDS, 24 to 32 s for each corner's model and each mode's constraints
+     - ``build/flow/6_final.odb``, ``6_final.gds``, ``build/handoff/drv/``
+     - 42 s for the database and netlists, 60 s for the SPEF, 10 s for the
+       abstract, 17 s for the GDS, 24 to 34 s for each mode and corner's
+       model and each mode's constraints
 
 Global route runs 15 rounds of rerouting with the layer adjustments of the
 routability section. The clock tree's non-default rules are removed first,

@@ -1,16 +1,24 @@
 Integration notes
 =================
 
-``drv_top`` is placed between the stereo matcher and the frame-buffer DMA.
-This page lists what the chip level must provide around it. The port
-behaviour is given in the interface specification and the physical plan in
-the floorplan document.
+``drv_top`` is a flat sky130hd block of 2,381.9 x 1,841.4 um with ten SRAM
+macros, placed between the stereo matcher and the frame-buffer DMA. It is
+clocked by ``clk`` at 12.0 ns and by ``ring_clk`` at 50 ns, and it is
+supplied by ``VDD`` and ``VSS`` over met5 straps that cross the whole die.
+Signals use met1 to met4 only. The port behaviour is given in the interface
+specification and the physical plan in the floorplan document.
+
+The block comes in two revisions with the same ports, outline and supply
+pins. ``drv`` is the base, built by the flow. ``drv_eco`` is the stepping, an
+ECO on the base's routed and filled database. Every figure in these notes
+belongs to ``drv`` and names the run that made it. The stepping's figures
+will come from its own run.
 
 Stream connections
 ------------------
 
 The matcher drives the pass 1 frame. The DMA stores each pass's output and
-sends it back as the next pass's input: pass 2 in raster order, pass 3 in
+sends it back as the next pass's input, pass 2 in raster order and pass 3 in
 reverse raster order, the last pixel of the last line first. It sends the
 three passes of one frame in order and may start the next frame's pass 1 as
 soon as pass 3 has been sent. The block accepts one beat per cycle except
@@ -28,74 +36,489 @@ Register ring
 -------------
 
 The block is one node of the register ring. Its position in the chain sets
-the hop count that the controller writes in a request: a node takes a
+the hop count that the controller writes in a request. A node takes a
 request whose hop count is 0 and decrements it otherwise. The controller must
 keep one request on the ring at a time and time out its own wait, because a
 response is dropped when the ring is reset or when a byte arrives while the
 node is sending.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` (83.3 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other.
-The
-16-cycle ready hold after a core reset assumes that ``clk`` is at least three
-times faster than ``ring_clk``; a slower ``clk`` needs a longer hold in
+The 16-cycle ready hold after a core reset assumes that ``clk`` is at least
+three times faster than ``ring_clk``. A slower ``clk`` needs a longer hold in
 ``drv_regs``.
 
-The stream ports are timed with 4.8 ns of input delay and 5.4 ns of output
-delay against the mean clock arrival at the block's registers, and the ring
-ports with 25 ns each way. The top level's clock tree must balance ``clk`` at
-the block pin with the matcher and the DMA, with the block's own insertion
-of at most 3.0 ns.
+Each clock enters at its port and reaches the registers and SRAM clock pins
+through the block's own tree. The top level balances its tree against the
+insertion below, taken from the port to the block's registers. The timing
+models give the earliest and latest insertion of a rising edge at each
+corner. They are computed on the flow's nominal extraction without derates,
+with the specification's port driver (``sky130_fd_sc_hd__buf_4``) at the
+clock port. The project's clock check reads sign-off's slow-corner
+extraction with the constraints' derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Corner
+     - Earliest
+     - Latest
+     - Run
+   * - ``clk``
+     - timing model
+     - ss_100C_1v60
+     - 2.518 ns
+     - 3.129 ns
+     - second routed pass
+   * - ``clk``
+     - timing model
+     - ff_n40C_1v95
+     - 0.967 ns
+     - 1.275 ns
+     - second routed pass
+   * - ``clk``
+     - clock check on sign-off's parasitics
+     - ss_100C_1v60
+     - 2.810 ns
+     - 3.549 ns
+     - second routed pass
+   * - ``ring_clk``
+     - timing model
+     - ss_100C_1v60
+     - 1.020 ns
+     - 1.035 ns
+     - second routed pass
+   * - ``ring_clk``
+     - timing model
+     - ff_n40C_1v95
+     - 0.411 ns
+     - 0.419 ns
+     - second routed pass
+   * - ``ring_clk``
+     - clock check on sign-off's parasitics
+     - ss_100C_1v60
+     - 1.199 ns
+     - 1.218 ns
+     - second routed pass
+
+The mean arrival of ``clk`` at its registers, against which the port budgets
+count, is 2.991 ns at ss_100C_1v60 in sign-off (run: second routed pass).
+The clock pins load the top's clock net with 36.9 fF on ``clk`` and 10.7 fF
+on ``ring_clk`` (timing models, run: second routed pass).
+
+Port budgets
+------------
+
+Every stream, ring and scan port passes a ``buf_4`` port buffer inside the
+block. The budgets below are the input and output delays of
+the constraints, counted from the clock arrival at a reference register,
+the register nearest the mean arrival of its clock at every corner. The
+top level must deliver an input within the maximum and keep it at least the
+minimum after the edge, and must capture an output with the given delay to
+spare. The register column names the register at the end of each port's
+worst path in the functional mode (run: second routed pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+     - Register behind the port
+   * - ``s_axis_tdata[63:0]``
+     - ``clk``
+     - 4.8 ns, 0 ns
+     -
+     - ``u_stream_in/head[*]``
+   * - ``s_axis_tvalid``
+     - ``clk``
+     - 4.8 ns, 0 ns
+     -
+     - ``u_stream_in/head[*]`` (enable)
+   * - ``s_axis_tuser[2:0]``
+     - ``clk``
+     - 4.8 ns, 0 ns
+     -
+     - ``u_stream_in/next_x[*]``, ``next_y[*]``
+   * - ``s_axis_tlast``
+     - ``clk``
+     - 4.8 ns, 0 ns
+     -
+     - ``u_stream_in/s_axis_tready``
+   * - ``s_axis_tready``
+     - ``clk``
+     -
+     - 5.4 ns, 0 ns
+     - ``u_stream_in/s_axis_tready``
+   * - ``m_axis_tready``
+     - ``clk``
+     - 4.8 ns, 0 ns
+     -
+     - ``u_stream_out/m_axis_tdata[*]``
+   * - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tuser[3:0]``,
+       ``m_axis_tlast``
+     - ``clk``
+     -
+     - 5.4 ns, 0 ns
+     - ``u_stream_out/m_axis_tdata[*]``, ``m_axis_tvalid``,
+       ``m_axis_tuser[*]``, ``m_axis_tlast``
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``
+     - ``ring_clk``
+     - 25 ns, 0 ns
+     -
+     - ``u_ring_node/access_write_data[*]`` (enable),
+       ``u_ring_node/ring_out_data[*]``
+   * - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - ``ring_clk``
+     -
+     - 25 ns, 0 ns
+     - ``u_ring_node/ring_out_data[*]``, ``ring_out_valid``
+   * - ``rst_n``
+     - ``clk``
+     - 0 ns, at most 12 ns to the registers
+     -
+     - ``u_core_reset`` synchronizer
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 0 ns, at most 12 ns to the registers
+     -
+     - ``u_ring_reset`` synchronizer
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - 4.8 ns, 0 ns
+     -
+     - first register of chains 0 to 7
+   * - ``scan_out[7:0]``
+     - ``clk``
+     -
+     - 5.4 ns, 0 ns
+     - last register of chains 0 to 7
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 25 ns, 0 ns
+     - 25 ns, 0 ns
+     - first and last register of chain 8
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     -
+     - clock gates' test enable, reset bypass
+
+The reference registers are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register (clock pin)
+     - Run
+   * - ``clk``
+     - ``u_validate/res_data[27]$_DFF_PN0_/CLK``
+     - second routed pass
+   * - ``ring_clk``
+     - ``u_ring_node/response_data[11]$_SDFFCE_PP0P_/CLK``
+     - second routed pass
+
+The resets are asserted asynchronously and released through a synchronizer
+of their own clock. Their delay to the registers is bounded at 12 ns with
+the clock latency ignored, and they have no hold check in the functional
+mode. The clock crossings inside the block are bounded in the same way.
 
 Test
 ----
 
 ``scan_en`` and ``test_mode`` are 1 in the shift mode and 0 in functional
-use. Chains 0 to 7 shift on ``clk`` and chain 8 on ``ring_clk``, both at
-50 ns. ``test_mode`` also bypasses the reset synchronizers.
+use. ``test_mode`` also bypasses the reset synchronizers. In the shift mode
+both clocks run at 50 ns, and every port is budgeted at 25 ns of input and
+output delay with a minimum of 0 ns, ``rst_n`` with ``clk`` and
+``ring_rst_n`` with ``ring_clk``. Chains 0 to 7 shift on ``clk`` and chain
+8 on ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - First register (``scan_in``)
+     - Last register (``scan_out``)
+   * - 0
+     - ``u_ram_seg4/rd_data[31]``
+     - ``u_sweep/image_y[2][8]``
+   * - 1
+     - ``u_plane_solve/divisor[1]``
+     - ``u_plane_accum/add_gx_valid``
+   * - 2
+     - ``u_sweep/u_window/window[29]``
+     - ``u_sweep/above_disparity[0][66]``
+   * - 3
+     - ``u_sweep/above_disparity[0][67]``
+     - ``u_validate/x3[4]``
+   * - 4
+     - ``u_validate/above_disp_wr_addr[6]``
+     - ``u_stream_out/store[0][0]``
+   * - 5
+     - ``u_stream_out/store[1][0]``
+     - ``u_stream_out/store[1][31]``
+   * - 6
+     - ``u_stream_out/store[3][31]``
+     - ``u_validate/margin2[1]``
+   * - 7
+     - ``u_validate/margin2[2]``
+     - ``u_regs/ready_delay[3]``
+   * - 8
+     - ``u_ring_node/ring_out_data[2]``
+     - ``u_ring_node/access_write_data[15]``
+
+The chain ends are those of the second routed pass, and scan stitching may
+choose others in a later run.
 
 Power
 -----
 
-The block's supply pins are its met5 straps of ``VDD`` and ``VSS``, at one
-pitch and offset over the whole block, so that the top level's met5 grid
-continues them. Signals use met1 to met4 only. The static IR-drop budget of
-3% per rail is shared with the top level's grid, whose drop adds to the
-block's own.
+The supply pins are the met5 straps of ``VDD`` and ``VSS``. They are 1.6 um
+wide and run horizontally from the west to the east die edge, so that the
+top's met5 grid continues them at the block's edges or over the block. The
+power grid stage places them at a pitch of 27.2 um with an offset of 13.6 um
+from the core's lower edge, which lies 16.32 um above the die's. Measured
+from the die's lower edge, the straps in the database are as follows (run:
+second routed pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps across the die
+     - First centre
+     - Last centre
+     - Pitch
+   * - ``VSS``
+     - 67
+     - 29.92 um
+     - 1,825.12 um
+     - 27.2 um
+   * - ``VDD``
+     - 66
+     - 43.52 um
+     - 1,811.52 um
+     - 27.2 um
+
+A ``VDD`` and a ``VSS`` strap are therefore 13.6 um apart. ``VDD`` has one
+more met5 strap, centred 22.10 um above the die's lower edge and cut into
+three pieces inside the core (x from 15.64 to 722.08 um, 829.04 to
+1,536.28 um and 1,670.38 to 2,366.24 um). It does not reach the die edge and
+must not be relied on as a connection point.
+
+The specification limits the static IR drop to 3% of the supply on each
+rail. The block used 0.25% (4.4 mV) at the typical corner with the activity
+of the workload run, fed at both ends of every strap that crosses the die
+(run: second routed pass). The top level's drop between its supply pads and
+the block's edges must stay within the rest of the limit, 2.75% of the
+supply on each rail. Power at the typical corner is 70.4 mW, of which the
+SRAMs take 41.9 mW (run: second routed pass).
+
+SRAM estimates
+--------------
+
+The sky130 SRAM macros have Liberty views at the typical corner only
+(TT, 1.8 V, 25 C). The block uses them at every corner with a 10% derate on
+the macros, so every figure that depends on them is an estimate. These are
+the power and IR drop below, the slack of every path that starts or ends at
+an SRAM, and the clock insertion to the SRAM clock pins, which is part of
+the models' earliest and latest insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - SRAM power at the typical corner
+     - 41.9 mW of 70.4 mW
+     - second routed pass
+   * - static IR drop, worst rail
+     - 0.25% (4.4 mV)
+     - second routed pass
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the final database. They have
-been made only from a trial route so far, not from a signed-off layout.
+``make handoff`` writes the views of both revisions from their final
+databases, ``drv`` from ``build/flow`` and ``drv_eco`` from ``build/eco``.
+Each view is written by ``flow/final.tcl`` in an OpenROAD session of its
+own with at most two threads, and each session fails when a check on its
+file fails. ``make final FINAL_REVISION=drv_eco`` writes the stepping's
+final database alone. The files below are those of ``drv``. The stepping's
+have the same names, with ``build/eco`` for ``build/flow`` and
+``build/handoff/drv_eco`` for ``build/handoff/drv``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Limits
+     - Contents
    * - layout
-     - ``build/flow/6_final.gds``, ``6_final.def``, ``6_final.odb``
-     -
+     - ``build/flow/6_final.gds``, ``6_final.odb``, ``6_final.def``
+     - the routed and filled block, with the SRAMs' and cells' GDS merged
+       in
    * - netlists
-     - ``build/flow/6_final.v``, ``6_final_pg.v`` (with supply pins)
-     -
+     - ``build/flow/6_final.v``, ``6_final_pg.v``
+     - without and with supply pins, the first without the cells that have
+       no signal pin (taps, fill, decap)
    * - abstract
-     - ``build/handoff/drv_top.lef``
-     - blocks met1 to met5 over the whole block, met5 included, although
-       the top's met5 grid is meant to continue the block's straps
+     - ``build/handoff/drv/drv_top.lef``
+     - 183 signal pins on met2 and met3 at the die edges, ``VDD`` (USE
+       POWER) with one port for each of its 69 met5 straps and ``VSS``
+       (USE GROUND) with 67, and an obstruction over the whole outline on
+       nwell, pwell, li1 and met1 to met4, with none on met5
    * - timing models
-     - ``build/handoff/drv_top_slow.lib``, ``drv_top_fast.lib``
-     - written without the block's 5% derates, which the top must apply,
-       with the arcs of both modes, and with typical-corner SRAM arcs in
-       both, so their SRAM paths are estimates
+     - ``build/handoff/drv/drv_top_func_slow.lib``, ``drv_top_func_fast.lib``,
+       ``drv_top_shift_slow.lib``, ``drv_top_shift_fast.lib``
+     - for each mode and corner, the setup and hold of each input against
+       its clock, clock-to-output delay and transition by load, the
+       earliest and latest clock insertion, and the pin capacitances
    * - parasitics
-     - ``build/handoff/drv_top.spef``
-     - one extraction for both corners, since the platform's rules have
-       one RC corner
+     - ``build/handoff/drv/drv_top.spef``
+     - every signal net, extracted on the one RC corner of the platform's
+       rules (``rcx_patterns.rules``, nominal), which serves both timing
+       corners
    * - constraints
-     - ``build/handoff/drv_func.sdc``, ``drv_shift.sdc``
-     - port budgets counted from this layout's mean clock arrival
+     - ``build/handoff/drv/drv_func.sdc``, ``drv_shift.sdc``
+     - for each mode, the clocks, uncertainties, propagated clocks, case
+       analysis, derates, port drivers and loads, transition limits, port
+       budgets and exceptions
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+which blocks met5 as well. The final stage replaces the supply pins with
+the met5 shapes of ``VDD`` and ``VSS`` from the database's special wires
+and removes met5 from the obstruction. It then checks that every port and
+both supplies are in the file, with one met5 port for each strap, that
+met1 to met4 are obstructed and that met5 is not.
+
+Each timing model is written with one corner loaded, because with both
+corners loaded the fast model takes its clock-to-output times from the slow
+corner. The mode's constraints are read before the parasitics. Read the
+other way round, the 20 fF of ``set_load`` stayed on the clock port while
+the model was written, which added 20 fF to its pin capacitance and about
+0.1 ns to its insertion. ``write_timing_model`` sets the constraints' port
+delays, loads and derates aside while it works, so the models contain none
+of the block's derates (5% on cells and nets, 10% on the SRAMs). This was
+confirmed on the slow functional model, which came out the same with the
+derates of the constraints, without any derate and with late derates of 2.0
+(run: second routed pass). The top level must apply the derates to the
+models' arcs itself.
+
+The port drivers of the constraints do stay in place, so each arc contains
+the load-dependent delay of a ``buf_4`` driving the block's own port net.
+With ``buf_1`` at every input the earliest ``clk`` insertion of the slow
+model rose from 2.518 to 3.040 ns, and with ``buf_16`` it fell to 2.396 ns
+(run: second routed pass). A top level that times its own drivers into the
+models' pin capacitance counts that part twice.
+
+The constraints are written by ``write_sdc`` after the mode's constraints
+and the parasitics are read. The project's constraints source the sign-off
+tool's ``at_mean_arrival`` procedure for the port budgets. The written files
+contain its result, a ``-reference_pin`` on every input and output delay,
+and no ``source`` command or procedure call, and the final stage fails if
+one is left. They keep ``set_propagated_clock`` on both clocks and every
+port budget. Read back alone into a session with both corners and the SPEF,
+with ``source`` disabled, each file gave no warning and the same worst setup
+and hold slack at both corners as the project's constraints (run: second
+routed pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Writes
+     - Time on 2 threads
+   * - final database
+     - ``6_final.odb``, ``.def``, ``.v``, ``_pg.v``
+     - 42 s
+   * - parasitics
+     - ``drv_top.spef``
+     - 60 s
+   * - abstract
+     - ``drv_top.lef``
+     - 10 s
+   * - timing model, each mode and corner
+     - ``drv_top_MODE_CORNER.lib``
+     - 24 to 34 s
+   * - constraints, each mode
+     - ``drv_MODE.sdc``
+     - 34 s
+   * - GDS (KLayout)
+     - ``6_final.gds``
+     - 17 s
+
+The times are those of the hand-off views of the second routed pass.
+
+Stepping
+--------
+
+The table compares the stepping with the base. Its figures will come from
+the stepping's first complete run, which has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``drv`` (base)
+     - ``drv_eco`` (stepping)
+     - Run
+   * - setup slack, ss_100C_1v60
+     -
+     -
+     -
+   * - hold slack, ff_n40C_1v95
+     -
+     -
+     -
+   * - worst transition
+     -
+     -
+     -
+   * - ``clk`` insertion, earliest and latest
+     -
+     -
+     -
+   * - static IR drop
+     -
+     -
+     -
+   * - instances changed by the ECO
+     -
+     -
+     -
+
+Open items
+----------
+
+- The block is not signed off. In the second routed pass, setup missed by
+  0.025 ns at ss_100C_1v60 from ``s_axis_tuser[0]`` to
+  ``u_stream_in/next_x[7]``, 68 pins broke the 1.5 ns transition limit
+  (SRAM inputs loaded with antenna diodes), one SRAM output broke its
+  capacitance limit, and 20 nets broke an antenna rule. The project's own
+  checks found the ``clk`` insertion at 3.549 ns against 3.0 ns, its skew
+  at 0.739 ns against 0.7 ns and a clock transition of 0.897 ns against
+  0.75 ns. The views are those of this layout.
+- The stepping's views have not been made. They need the stepping's routed
+  database, which its own ECO flow writes.
+- The stepping's views are written with the base's mode constraints unless
+  its flow names its own. The stepping's limits ask for 60 ps of hold
+  uncertainty where the base has 40 ps.
+- The models contain no derates and do contain the ``buf_4`` port driver's
+  load-dependent delay, as described above. Models without the port
+  drivers have not been written.
+- The SPEF and the models rest on the platform's nominal RC corner, while
+  sign-off extracts a maximum and a minimum RC corner of its own. On the
+  hand-off SPEF, hold at ff_n40C_1v95 reads -0.028 ns in both modes, at
+  ``u_plane_accum/add_weighted_x[11]``, where sign-off found +0.013 ns
+  (run: second routed pass).
+- Timing, power and IR drop through the SRAMs are estimates from their
+  typical-only views.
+- The lowest ``VDD`` met5 strap does not reach the die edge.

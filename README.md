@@ -89,8 +89,9 @@ and the scan shift simulation on the stitched database, and
 `signoff run signoff/drv.toml --early` on it.
 
 `make signoff` builds every stage from synthesis to the final database, the
-GDS and the hand-off views (`build/handoff/`: abstract LEF, Liberty models of
-the slow and fast corners, SPEF, SDC of both modes, netlists), then runs
+GDS and the hand-off views of the base revision (`build/handoff/drv/`: an
+abstract LEF whose supply pins are the met5 straps, Liberty models for each
+mode and corner, SPEF, SDC of both modes), then runs
 `signoff run signoff/drv.toml` with every check and `scripts/own_checks.sh`
 with the project's own checks on the final layout. From a clean checkout it
 takes about two hours on eight threads (the route stage 67 minutes,
@@ -100,8 +101,12 @@ which sign-off's `record` check compares with, after a change that moves
 the figures.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place`,
-`stitch`, `cts`, `groute`, `route`, `final`, `gds` and `handoff` for single
-flow stages (each reruns only when the content of its inputs changes),
+`stitch`, `cts`, `groute`, `route`, `final` and `gds` for single flow stages
+(each reruns only when the content of its inputs changes), `make handoff`
+for the views of both revisions, the base `drv` and the stepping `drv_eco`
+(`handoff-drv` and `handoff-drv_eco` for one; the stepping's needs its ECO
+flow in `flow/eco.mk`), `FINAL_REVISION=drv_eco` with `final` or `gds` for
+the stepping's final database or GDS,
 `make check-clock` for the clock insertion, skew and transition of the tree,
 `make cases` to regenerate the test cases from the model, `make coverage`,
 and `make reset-xcheck` for the four-state reset simulation in Icarus. Build
