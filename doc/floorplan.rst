@@ -593,8 +593,8 @@ the second routed pass on 8 threads, 2 for the final database and views
    * - final database and views
      - ``flow/final.tcl``, ``flow/gds.py``
      - ``build/flow/6_final.odb``, ``6_final.gds``, ``build/handoff/drv/``
-     - 42 s for the database and netlists, 60 s for the SPEF, 10 s for the
-       abstract, 17 s for the GDS, 24 to 34 s for each mode and corner's
+     - 39 s for the database and netlists, 63 s for the SPEF, 12 s for the
+       abstract, 17 s for the GDS, 31 to 36 s for each mode and corner's
        model and each mode's constraints
 
 Global route runs 15 rounds of rerouting with the layer adjustments of the

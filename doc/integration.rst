@@ -438,19 +438,19 @@ routed pass).
      - Time on 2 threads
    * - final database
      - ``6_final.odb``, ``.def``, ``.v``, ``_pg.v``
-     - 42 s
+     - 39 s
    * - parasitics
      - ``drv_top.spef``
-     - 60 s
+     - 63 s
    * - abstract
      - ``drv_top.lef``
-     - 10 s
+     - 12 s
    * - timing model, each mode and corner
      - ``drv_top_MODE_CORNER.lib``
-     - 24 to 34 s
+     - 31 to 35 s
    * - constraints, each mode
      - ``drv_MODE.sdc``
-     - 34 s
+     - 35 to 36 s
    * - GDS (KLayout)
      - ``6_final.gds``
      - 17 s

@@ -221,6 +221,7 @@ switch $view {
         # the writer blocks met5 over the whole block, which would stop the
         # top's met5 grid at its edge, so the supply pins are written again
         # from the met5 straps and met5 leaves the obstruction
+        set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
         set supply_pins ""
         foreach {net use} {VDD POWER VSS GROUND} {
             set straps [supply_straps $net]
@@ -237,7 +238,6 @@ switch $view {
             set strap_count($net) [llength $straps]
 
             # strap positions
-            set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
             set centres {}
             foreach strap $straps {
                 lassign $strap x0 y0 x1 y1
@@ -257,6 +257,7 @@ switch $view {
                 [join [lsort -unique $pitches] ,]]
         }
 
+        # pins and obstruction in the file
         set lines {}
         set skip ""
         set in_obstruction 0
