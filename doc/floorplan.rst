@@ -473,6 +473,15 @@ corners loaded, at a target density of 0.5, which spreads the logic over the
 tall bands and leaves room for the repair buffers. Detailed placement keeps one
 site free on either side of each tie cell.
 
+After global placement every SRAM read pin's capture register is moved to
+the pin, and every SRAM input that is not tied gets a ``buf_2`` of its own
+beside the pin (248 registers and 454 buffers). Left to placement, a capture
+register stood 93 um from its pin, over the SRAM output's 27.56 fF limit,
+and an input net ran 650 um from a ``nand2_1`` to the pin, where it took six
+antenna diodes and kept a 3.2 ns slew that ``repair_design`` left alone
+(run: second routed pass). Each input now ends on a short net from its
+buffer, and the long net ends on a standard cell's gate.
+
 .. list-table::
    :header-rows: 1
 
@@ -553,6 +562,15 @@ inputs changes. The times are wall-clock times on 8 threads.
        endpoint
      - 40 s
 
+The macro views are run-time copies of the kit's SRAM views. The Liberty
+copy drops the 0.04 ns slew limit on the address and mask pins, which no
+sky130hd cell meets, and the constraints hold those pins to 1.5 ns. The LEF
+copy gives each input pin a gate area, which the kit's LEF leaves out, so
+that the antenna checks see the nets into the macros. The area is summed
+from the transistor gates on the pin in the kit's SPICE netlist of the
+macro: every data, address, mask and select input is the D input of an
+OpenRAM flop, 0.6 um2, and each clock pin 0.222 um2.
+
 ``scan_replace`` swaps every flop for its scan twin and leaves the scan data
 and enable pins open until the chains are stitched after placement. Those
 pins are the only unconstrained endpoints that the stages before stitching
@@ -602,14 +620,17 @@ routability section. The clock tree's non-default rules are removed first,
 because with them each round took ten times as long. Slew (50% margin),
 setup (0.05 ns) and hold (0.06 ns) are then repaired on global-route
 parasitics, and the moved cells legalised and their nets routed again.
-Antennas are repaired next, with diodes and layer jumpers, where a repair
-costs an incremental global route. The diodes load the SRAM input nets,
+The clock tree is then balanced again on the global-route parasitics (see
+the clock tree section). Antennas are repaired next, where a repair costs
+an incremental global route: layer jumpers first, since they add no load,
+then diodes where a jumper cannot serve. The diodes load the SRAM input nets,
 and in the same session a repair after them stopped (EST-0104) or crashed,
 so the route stage, in a session of its own, routes the block globally
 again, repairs slew, setup and hold on those wires and routes it again.
 Detailed routing uses met1 to met4; one more antenna round on the routed
-wires follows if violations remain, and only one, since each round routes
-the whole block again; the rows are then filled. The final stage renames
+wires follows if violations remain, with one iteration as the router
+expects on routed wires, and only one round, since each routes the whole
+block again; the rows are then filled. The final stage renames
 the nets that share a name with their driving instance, since a SPEF
 reader takes their nodes for pins of that instance.
 
@@ -660,7 +681,11 @@ placement put it, since gates moved away from their enable logic failed
 setup on the enable. The stage then walks the tree from the port and puts
 a delay cell in front of every branch that ends early by more than the
 shortest delay cell, until no branch does, with the delays of the slow
-corner. The stock tree builder balanced the gated subtrees by putting about
+corner. The global-route stage runs the same balance again on global-route
+parasitics, in up to four rounds, each legalised and routed before the
+next estimate, since the runs around the macro rows ended up to 0.44 ns
+later once routed than placement parasitics showed (run: second routed
+pass). The stock tree builder balanced the gated subtrees by putting about
 1.5 ns of buffers ahead of every ungated register, which gave 5.4 ns of
 insertion and 1.4 ns of skew (run: first clock tree). ``ring_clk`` has 74
 flops at the west end of the north band and keeps the tree builder's tree,
