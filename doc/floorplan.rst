@@ -48,6 +48,14 @@ width and of the row height, so that cell pins stay on the routing tracks.
 The die margin also carries the routes to the macro pins that face the core
 edge.
 
+The die is 4.386 mm2, over the die-area goal of 3,470,000 um2. The widths
+of the macros allow only one way to share them among rows of a core that
+small, the three rows of this floorplan, and at the goal's area even the
+widest core allowed (aspect 1.4) leaves gaps of only 39 um in the north
+row and 58 um in the others. No arrangement of the rows routed there, nor
+on a die of 3.95 mm2, a tenth smaller than the present one (run: outline
+study), so the outline stays sized by the aspect and the minimum gap.
+
 Macro rows
 ----------
 
@@ -463,6 +471,50 @@ of at least 100 um, equal bands and row 3 mirrored. Placed at a density of
 0.5 and routed globally with adjustments of 0.45, 0.35, 0.1 and 0.1 on met1
 to met4, it left 302 overflows in single routing cells along the upper edges
 of the rows (run: floorplan sized by the aspect).
+
+Smaller outlines were judged the same way, from the clock-tree database
+with the global-route stage's layers, adjustments and rerouting rounds and
+without its repair, by ``scripts/groute_trial.tcl`` (``openroad -exit
+scripts/groute_trial.tcl`` after ``make cts``). It prints the router's
+overflow by layer, the wire length, the setup slack on global-route
+parasitics and the outline, and writes ``build/flow/congestion_trial.rpt``
+for ``scripts/congestion_map.py``. The present rows did best among the
+arrangements tried (run: outline study).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - Aspect
+     - Gaps, north row / others
+     - Overflow
+     - Setup slack at global route
+   * - 2,196 x 1,578 um (3.46 mm2)
+     - 1.39
+     - 39 / 58 um
+     - 26,216
+     - -0.91 ns
+   * - 2,343 x 1,684 um (3.94 mm2)
+     - 1.39
+     - 88 / 131 um
+     - 2,259
+     - -2.07 ns
+   * - 2,266 x 1,741 um (3.94 mm2)
+     - 1.30
+     - 62 / 93 um
+     - 1,171
+     - -1.45 ns
+   * - 2,382 x 1,841 um (4.39 mm2)
+     - 1.29
+     - 100 / 151 um
+     - 142 on four threads, none on eight
+     - -0.86 ns
+
+The overflow of the smaller outlines lies over the middle macro of row 2
+and at the mouths of the gaps beside it. A row of three 512 x 32 memories
+covers the middle of the die however its gaps are spread, so the traffic
+between bands 1 and 2 meets a macro there, and it needs the bands' height
+to reach a gap.
 
 Placement
 ---------

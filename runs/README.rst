@@ -145,6 +145,26 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 335,897 (309,148 without taps)
      - second routed pass
 
+   * - outline study, four arrangements at 3.46 to 3.95 mm2 (no repair)
+     - global route
+     - -0.572 to -2.390
+     - -
+     - -
+     - 1,171 to 46,674
+     - -
+     - -
+     - outline study
+
+   * - outline study, committed floorplan on four threads (no repair)
+     - global route
+     - -0.856
+     - -24.81
+     - 0.045
+     - 142
+     - -
+     - -
+     - outline study
+
 Records
 -------
 
@@ -159,3 +179,4 @@ Records
    2026-12-21-first-routed-pass
    2026-12-21-macro-edges-on-grid
    2026-12-21-second-routed-pass
+   2026-12-21-outline-study

@@ -41,6 +41,7 @@ and power and IR drop on the SRAMs' Liberty power: those are estimates.
 | Max transition | 1.5 ns | 68 pins over at ss, worst 3.198 ns at an SRAM data input (sign-off) | second routed pass |
 | Utilization by the plan's definition | 45% routed | 20.4% | second routed pass |
 | Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, core aspect 1.30 | floorplan sized by the aspect |
+| Die area | at most 3,470,000 um2 | 4,386,000 um2; no outline at or under 3.95 mm2 routed globally without overflow | outline study |
 | Global route | no overflow | 0 in the global-route stage; one routing cell over by one after the route stage's reroute | macro edges on the routing grid, second routed pass |
 | Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | second routed pass |
 | Antennas | none | 20 nets (263 before the round on the routed wires) | second routed pass |
@@ -69,6 +70,8 @@ or a die of 2,117.5 x 1,637.4 um with the flow's margins. That core is
 narrower than the north macro row, which needs 2,049 um of macros and at
 least 150 um of gaps, so the block is built on the outline sized by the
 aspect above, and utilization stands as a miss in `signoff/pending`.
+Outlines from the die-area goal up to 3.95 mm2, in four arrangements of
+the macros, all overflowed in global route (run: outline study).
 
 ## Using the repository
 
