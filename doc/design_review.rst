@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and
 again by a second reading of the plan. Each row below is a fault shown by a
 failing case, the fix that the specification now carries, and the test or
 run that covers it. Bench runs are named by their plusargs, and cases by
-their folder under ``tests/cases``.
+their folder under ``tests/cases``. Rows P1 to P6 are faults found in the
+layout and reports of the second routed pass.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,70 @@ their folder under ``tests/cases``.
      - The occluder limit applies to the plane value too. Where the plane
        value is not below the occluder, the result is none.
      - case ``fallback``
+   * - P1
+     - The second routed pass's die is 4.39 mm2, 27% over the 3.47 mm2
+       that 45% utilization gives from the routed cell area. Every outline
+       tried before it was the same three rows, sized by cell area and
+       with macro edges off the routing grid.
+     - medium
+     - Four macro arrangements placed and routed globally from the goal up
+       to 3.95 mm2, macro edges on the grid. Three rows are the only way
+       to share the macros at aspect 1.2 to 1.4, and a row of three 512x32
+       macros always covers the die's centre line, where the vertical
+       traffic crosses. None routed without overflow (best 1,171 at 3.945
+       mm2), so the die is kept, and the die-area goal and utilization
+       stay open.
+     - run: outline study
+   * - P2
+     - The clock tree was balanced on placement parasitics to 3.107 ns and
+       ended at 3.549 ns and 0.739 ns of skew once extracted, with 0.897
+       ns of transition where a gate's band buffer in band 1 drove delay
+       cells in band 2 across a macro row.
+     - high
+     - The global-route stage balances the tree again on global-route
+       parasitics. Feed buffers for gated branches, gates moved to their
+       registers' band and repeaters on the trunks across the macro rows
+       each made the latest branch later on global-route parasitics (3.58,
+       3.64 and 3.73 ns against 3.19 ns), so none was kept. Insertion stays
+       open.
+     - run: third routed pass, own clock check
+   * - P3
+     - 8,327 antenna diodes, a quarter of the logic cells, and most slew
+       misses on SRAM input nets with up to six diodes. ``seg_wr_data[159]``
+       ran 650 um from a ``nand2_1`` to ``u_ram_seg4`` ``din0[31]`` with a
+       3.2 ns slew that ``repair_design`` never changed, as it did not
+       change the same bit of ``u_ram_sweep0``; the reason inside the tool
+       was not found. The SRAM inputs' gate area of 0.06 um2 had no source.
+     - high
+     - Each SRAM input gets a buffer of its own at the pin, and each read
+       pin's capture register is placed at the pin. The SRAM views' gate
+       areas come from the kit's SPICE netlist (0.6 um2 at each data,
+       address and control input, 0.222 um2 at a clock pin). Layer jumpers
+       are tried before diodes, and the routed wires get one antenna
+       iteration.
+     - run: third routed pass
+   * - P4
+     - The worst setup path ran from ``s_axis_tuser[0]`` through the frame
+       logic to ``u_stream_in/next_x[7]``, -0.025 ns, although the port's
+       4.8 ns input delay leaves room for no logic.
+     - medium
+     - Every stream input is captured in a register at the port, and a
+       one-beat buffer holds the beat that arrives as a hold starts. The
+       interface's flow control states the extra beat.
+     - bench (every test), reset check, run: third routed pass
+   * - P5
+     - ``scan_en`` was held by case analysis in both modes and false-pathed
+       for setup in the flow, so its tree to about 4,800 scan flops and
+       twelve clock gates was never timed.
+     - medium
+     - The shift mode holds only ``test_mode``, and times ``scan_en`` as a
+       port at the shift budget of both clocks (18.06 ns setup and 0.97 ns
+       hold slack on the second pass's layout).
+     - run: third routed pass, sign-off in the shift mode
+   * - P6
+     - ``u_ram_above_int`` ``dout1[6]`` drove 30.18 fF against 27.56 fF: its
+       capture register stood 93 um from the pin, with an antenna diode on
+       the wire.
+     - medium
+     - Capture registers are placed at their read pins (P3).
+     - run: third routed pass
