@@ -29,10 +29,11 @@ FLOW_INPUTS_place := $(FLOW_BUILD)/scan.odb flow/common.tcl flow/place.tcl $(FLO
 FLOW_INPUTS_stitch := $(FLOW_BUILD)/place.odb flow/common.tcl flow/stitch.tcl $(FLOW_SDC)
 FLOW_INPUTS_cts := $(FLOW_BUILD)/stitch.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $(FLOW_SDC)
 FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl flow/clock_balance.tcl $(FLOW_SDC)
-FLOW_INPUTS_route := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/route.tcl $(FLOW_SDC)
+FLOW_INPUTS_droute := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/droute.tcl $(FLOW_SDC)
+FLOW_INPUTS_route := $(FLOW_BUILD)/droute.odb flow/common.tcl flow/route.tcl $(FLOW_SDC)
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
 
-.PHONY: synth floorplan pdn tap scan place stitch cts groute route route-image check-floorplan check-clock flow-force
+.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route route-image check-floorplan check-clock flow-force
 
 # a stamp changes only when the content of an input does, so that a stage
 # reruns on a changed input and not on a touched one. A stage of another
@@ -42,7 +43,7 @@ $(or $(2),$(FLOW_BUILD))/stamps/$(1).md5: $(or $(3),$(FLOW_INPUTS_$(1))) flow-fo
 	@mkdir -p $$(@D)
 	@md5sum $(or $(3),$(FLOW_INPUTS_$(1))) | cmp -s - $$@ || md5sum $(or $(3),$(FLOW_INPUTS_$(1))) > $$@
 endef
-$(foreach stage,views synth floorplan pdn tap scan place stitch cts groute route image,$(eval $(call flow_stamp,$(stage))))
+$(foreach stage,views synth floorplan pdn tap scan place stitch cts groute droute route image,$(eval $(call flow_stamp,$(stage))))
 
 flow-force:
 
@@ -66,9 +67,9 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).md5
 	@mkdir -p $(FLOW_BUILD)/log
 	/usr/bin/time -f "$(1): %e s" $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/log/$(1).log 2>&1 \
 	    || { rm -f $$@; tail -30 $(FLOW_BUILD)/log/$(1).log; exit 1; }
-	@grep -h "^$(1):\|^timing:\|^floorplan:\|^groute:\|^route:\|^cts:\|^balance:\|^place:" $(FLOW_BUILD)/log/$(1).log
+	@grep -h "^$(1):\|^timing:\|^floorplan:\|^groute:\|^droute:\|^route:\|^cts:\|^balance:\|^place:" $(FLOW_BUILD)/log/$(1).log
 endef
-$(foreach stage,floorplan pdn tap scan place stitch cts groute route,$(eval $(call flow_stage,$(stage))))
+$(foreach stage,floorplan pdn tap scan place stitch cts groute droute route,$(eval $(call flow_stage,$(stage))))
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
@@ -78,6 +79,7 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
 stitch: $(FLOW_BUILD)/stitch.odb
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
+droute: $(FLOW_BUILD)/droute.odb
 route: $(FLOW_BUILD)/route.odb
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.md5

@@ -2,42 +2,10 @@ source flow/common.tcl
 set_thread_count $thread_count
 
 read_cell_views
-read_db $build/groute.odb
+read_db $build/droute.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
-
-# repair after the antenna diodes
-# the diodes load the SRAM input nets: one reached 4.15 ns of slew on
-# din0[31], and a repair on placement parasitics left it at 3.65 ns; the
-# diodes and jumpers also took hold from +0.063 to -0.105 ns (run: second
-# routed pass). In a session of its own, the block is routed globally again,
-# slew, setup and hold repaired on those wires, and routed again for the
-# router.
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-foreach {layer adjustment} $groute_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 15 -allow_congestion
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement
-connect_supplies
-global_route -congestion_iterations 15 -congestion_report_file $build/congestion_route.rpt -allow_congestion
-estimate_parasitics -global_routing
-report_timing_summary
-report_check_types -max_slew -max_capacitance -max_fanout
-
-# detailed route
-detailed_route \
-    -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
-# kept for a look at the first route while the antenna round runs
-write_db $build/route_first.odb
 
 # antennas
 # the global-route stage put in the diodes that its wires called for. What
@@ -55,6 +23,11 @@ for {set round 1} {1} {incr round} {
     }
     # on routed wires the router takes one iteration at a time (GRT-0121)
     repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
+
+    # the diodes go in without the padding that conb_1 needs (DPL-0033 after
+    # 1,840 diodes in the third routed pass), so they are legalised first
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
     check_placement
     connect_supplies
     detailed_route \
