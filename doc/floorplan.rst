@@ -654,12 +654,15 @@ the second routed pass on 8 threads, 2 for the final database and views
      - ``flow/groute.tcl``
      - ``build/flow/groute.odb``
      - 419 s
-   * - global route and repair again, detailed route, one antenna round,
-       fill
+   * - global route and repair again, detailed route
+     - ``flow/droute.tcl``
+     - ``build/flow/droute.odb``
+     - 36 min in the second routed pass: 8 min of global route and repair,
+       28 min of detailed route
+   * - one antenna round on the routed wires, fill
      - ``flow/route.tcl``
      - ``build/flow/route.odb``
-     - 4,009 s: 8 min of global route and repair, 28 min for the first
-       detailed route, 27 min for the antenna round
+     - 27 min in the second routed pass
    * - final database and views
      - ``flow/final.tcl``, ``flow/gds.py``
      - ``build/flow/6_final.odb``, ``6_final.gds``, ``build/handoff/drv/``
