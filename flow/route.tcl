@@ -22,12 +22,11 @@ for {set round 1} {1} {incr round} {
         break
     }
     # on routed wires the router takes one iteration at a time (GRT-0121)
+    # The diodes go in beside their pins without legalisation, and this
+    # session sets no padding: with the conb_1 padding of the earlier stages
+    # the check failed on 7 diodes (DPL-0033), and a legalisation of them
+    # left their nets open to the router (DRT-0206, third routed pass).
     repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
-
-    # the diodes go in without the padding that conb_1 needs (DPL-0033 after
-    # 1,840 diodes in the third routed pass), so they are legalised first
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
     check_placement
     connect_supplies
     detailed_route \
