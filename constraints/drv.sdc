@@ -98,14 +98,10 @@ if {$::drv_mode eq "flow"} {
     set_false_path -setup -from $scan_controls
 }
 if {$::drv_mode eq "shift"} {
-    # scan_en also reaches the ring chain's flops, so it gets the ring
-    # clock's budget as well
-    set_input_delay {*}$ring_clock -max 25.0 -add_delay [get_ports scan_en]
-    set_input_delay {*}$ring_clock -min 0.0 -add_delay [get_ports scan_en]
-    # the core clock's budget does not apply at the ring chain, and the ring
-    # clock's not at the core chains; each is timed by the other delay
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    # scan_en also reaches the ring chain's flops. It changes only between
+    # shift bursts, with both clocks at 50 ns, so it has the shift budget of
+    # 25 ns after its input delay there too, not the 12 ns crossing bound.
+    set_max_delay 50.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 set_input_delay {*}$ring_clock -max 25.0 $ring_side_inputs
 set_input_delay {*}$ring_clock -min 0.0 $ring_side_inputs
