@@ -12,6 +12,17 @@ if {$::drv_mode ni {flow func shift}} {
     error "drv.sdc: unknown mode $::drv_mode"
 }
 
+# stepping
+# the extended-lifetime stepping (drv_stepping extended) holds every corner
+# with 60 ps and caps every net at 0.75 ns
+if {![info exists ::drv_stepping]} {
+    set ::drv_stepping [expr {[info exists ::env(drv_stepping)] ? $::env(drv_stepping) : "base"}]
+}
+if {$::drv_stepping ni {base extended}} {
+    error "drv.sdc: unknown stepping $::drv_stepping"
+}
+set extended_stepping [expr {$::drv_stepping eq "extended"}]
+
 # clocks
 if {$::drv_mode eq "shift"} {
     set core_period 50.0
@@ -21,7 +32,7 @@ if {$::drv_mode eq "shift"} {
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.36 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+set_clock_uncertainty -hold [expr {$extended_stepping ? 0.06 : 0.04}] [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -42,7 +53,7 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # limits
-set_max_transition 1.5 [current_design]
+set_max_transition [expr {$extended_stepping ? 0.75 : 1.5}] [current_design]
 set_max_transition 0.75 -clock_path [all_clocks]
 
 # derates
