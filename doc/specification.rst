@@ -495,3 +495,36 @@ adds its own drop between its supply pads and the block's edges. Each SRAM
 is analysed at no less than 3 mW: where the power that sign-off computes for
 an SRAM from its view is lower, the configuration adds the difference to
 every instance of that memory.
+
+Extended-lifetime stepping
+--------------------------
+
+The extended-lifetime stepping, revision ``drv_eco``, has the function, RTL,
+SRAMs, pins, power grid and clock tree of the routed block. Two timing limits
+are tighter, at every corner and in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Block
+     - Stepping
+   * - hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - transition on every net
+     - 1.5 ns
+     - 0.75 ns
+
+The stepping is made by an ECO on the routed block's database. It adds,
+resizes or moves at most 4% of that database's instances, and the hold-fix
+cells of the block's flow and of the ECO together take under 8% of the
+standard-cell area. Setup stays met in both modes at every corner, and the
+final netlist must be proved equal to the synthesized one.
+
+The instance count of a layout is the number of its instances other than
+fill, tap and decap cells, so it holds the standard cells, the antenna
+diodes and the ten SRAMs: 35,697 in the routed block of the second routed
+pass. The standard-cell area is the area of the same instances without the
+SRAMs. A hold-fix cell is a buffer that hold repair inserted, which the
+resizer names ``hold`` and a number.

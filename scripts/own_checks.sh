@@ -2,20 +2,35 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/own_checks
-final=build/flow/6_final.odb
 openroad="env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 4"
 signoff_out=${1:-build/signoff/drv}
+revision=${2:-drv}
+case $revision in
+  drv) layout=build/flow ;;
+  drv_eco) layout=build/eco ;;
+  *) echo "own checks: unknown revision $revision"; exit 1 ;;
+esac
+out=build/own_checks/$revision
+final=$layout/6_final.odb
 mkdir -p "$out"
 
 checks=(
   "reset_xcheck scripts/reset_xcheck.sh"
-  "scan_shift scripts/scan_shift.sh build/flow/6_final.v"
+  "scan_shift scripts/scan_shift.sh $layout/6_final.v"
   "floorplan env CHECK_DB=$final CHECK_STAGE=routed $openroad scripts/check_floorplan.tcl"
   "clock env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef $openroad scripts/check_clock.tcl"
   "eco_scope env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef SPEF_FAST=$signoff_out/parasitics/ff_n40C_1v95.spef $openroad scripts/eco_scope.tcl"
   "sram_power python3 scripts/sram_power.py $signoff_out"
 )
+
+# the stepping is an ECO on the routed block
+if [ "$revision" = drv_eco ]; then
+  checks+=(
+    "eco_changes python3 scripts/eco_changes.py build/flow/6_final.def $signoff_out/report.json"
+    "hold_share python3 scripts/hold_share.py $layout/6_final.def ${FLOW_HOME:-}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+    "supply_macros python3 scripts/supply_macros.py build/flow/6_final.def $layout/6_final.def"
+  )
+fi
 
 # a failing check listed in signoff/pending under its name is reported and
 # not counted, and a listed check that passes must leave the list
