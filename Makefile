@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # what continuous integration runs
 ci: model-test reset-xcheck bench place stitch check-floorplan scan-shift early

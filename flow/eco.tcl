@@ -1,0 +1,392 @@
+source flow/common.tcl
+set_thread_count $thread_count
+
+set eco_build build/eco
+set base_signoff build/signoff/drv
+set max_transition 0.75
+file mkdir $eco_build
+
+proc report_transitions {{listed 0}} {
+    global max_transition
+    set slow [sta::find_scene slow]
+    set over [dict create]
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -hierarchical *] {
+        set net [$pin net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge [list $slow] max 0 4]
+                if {![string is double -strict $slew]} {
+                    error "eco: no slew at [get_full_name $pin]"
+                }
+                if {$slew > $max_transition} {
+                    set name [get_full_name $net]
+                    if {![dict exists $over $name] || $slew > [dict get $over $name]} {
+                        dict set over $name $slew
+                    }
+                }
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+    }
+    puts [format "transition: ss_100C_1v60 worst %.3f ns at %s, %d nets over %.2f ns" \
+        $worst $worst_pin [dict size $over] $max_transition]
+    foreach {name slew} [lrange [lsort -stride 2 -index 1 -real -decreasing $over] 0 [expr {2 * $listed - 1}]] {
+        puts "transition: $name $slew ns"
+    }
+    return [dict keys $over]
+}
+
+proc report_hold {} {
+    puts [format "hold: ss_100C_1v60 wns %.3f ns, ff_n40C_1v95 wns %.3f ns tns %.3f ns" \
+        [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] \
+        [sta::total_negative_slack -corner fast -min]]
+}
+
+proc antenna_nets {report} {
+    set nets [dict create]
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} {
+            dict set nets $name 1
+        }
+    }
+    close $channel
+    return $nets
+}
+
+# base database
+read_cell_views
+read_db $build/6_final.odb
+set block [ord::get_db_block]
+
+# parasitics
+# the base sign-off's extraction of this same database times every net that
+# the ECO leaves alone, so the repairs start from sign-off's own figures. A
+# sign-off run of another database would mislead them, so its record of the
+# database must match.
+set channel [open $base_signoff/report.json]
+set signoff_report [read $channel]
+close $channel
+set base_hash [lindex [exec sha256sum $build/6_final.odb] 0]
+if {![regexp {"build/flow/6_final.odb": "([0-9a-f]{64})"} $signoff_report -> signed_hash]} {
+    error "eco: $base_signoff/report.json names no build/flow/6_final.odb"
+}
+if {$signed_hash ne $base_hash} {
+    error "eco: $base_signoff was run on another build/flow/6_final.odb"
+}
+foreach corner {slow fast} name {ss_100C_1v60 ff_n40C_1v95} {
+    utl::teeStringBegin
+    set failed [catch {read_spef -corner $corner $base_signoff/parasitics/$name.spef} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "eco: $message"
+    }
+    if {[regexp {\[WARNING (STA|ORD)-[0-9]+\][^\n]*} $log warning]} {
+        error "eco: $warning"
+    }
+}
+
+# the port budgets count from the layout's mean clock arrival, so the
+# constraints follow the parasitics
+set ::clock_tree_built 1
+set ::drv_stepping extended
+read_constraints
+puts "eco: base timed on $base_signoff/parasitics"
+report_timing_summary
+report_hold
+report_transitions
+
+# base cells
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# frozen cells and nets
+# the nets of the clock trees and the ports keep their wires, and the cells
+# on them their size and place. A load that is held stops the resizer
+# (RSZ-3006) where it splits a data net, so registers, clock gates and SRAMs
+# are held by keeping their masters out of use instead.
+set frozen_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ([$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0)} {
+        dict set frozen_nets $net 1
+    }
+}
+set frozen_insts [dict create]
+foreach inst [$block getInsts] {
+    set data_pins 0
+    set frozen_pins 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[dict exists $frozen_nets $net]} {
+            incr frozen_pins
+        } elseif {[$iterm isInputSignal]} {
+            incr data_pins
+        }
+    }
+    if {$frozen_pins > 0 && $data_pins == 0} {
+        dict set frozen_insts $inst 1
+    }
+}
+foreach net [dict keys $frozen_nets] {
+    $net setDoNotTouch 1
+}
+foreach inst [dict keys $frozen_insts] {
+    $inst setDoNotTouch 1
+}
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dl[xr]* */sky130_fd_sc_hd__*dlclkp*}]
+puts "eco: [dict size $frozen_nets] nets and [dict size $frozen_insts] cells held"
+
+# incremental global route
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+foreach {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# transitions
+# nets that the resizer changes are timed on the library's wire load until
+# they are routed (EST-0027), so the repair keeps a margin of 10%
+repair_design -slew_margin 10
+set slow_nets [report_transitions 30]
+
+# long wires
+# the resizer estimates a wire straight across the macros, where the routed
+# wire goes round them, so it leaves some nets over the limit. Their drivers
+# take the strongest cell of their kind first.
+set upsized 0
+foreach name $slow_nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    if {[$net isDoNotTouch]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [$driver isDoNotTouch]} {
+        continue
+    }
+    set held 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $frozen_nets [$iterm getNet]]} {
+            set held 1
+        }
+    }
+    if {$held || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$driver getMaster] getName] -> kind size]} {
+        continue
+    }
+    set strongest ""
+    foreach cell [get_lib_cells -quiet */${kind}_*] {
+        if {[regexp "^${kind}_(\\d+)\$" [get_name $cell] -> drive] && $drive > $size} {
+            set size $drive
+            set strongest [get_name $cell]
+        }
+    }
+    if {$strongest ne ""} {
+        replace_cell [get_cells [$driver getName]] $strongest
+        incr upsized
+    }
+}
+puts "eco: $upsized drivers of long wires upsized"
+set slow_nets [report_transitions 30]
+
+# the nets still over the limit are cut by length, with every other net held
+set held_nets {}
+set long_wires [dict create]
+foreach name $slow_nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    if {![$net isDoNotTouch]} {
+        dict set long_wires $net 1
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $long_wires $net]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "eco: [dict size $long_wires] nets cut by length"
+repair_design -slew_margin 10 -max_wire_length 150
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+report_transitions 30
+
+# setup
+repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_gate_cloning
+report_timing_summary
+
+# hold
+# delay cells go in front of the endpoints' data pins, and the margin keeps
+# the hold at the ends away from the new wires' extraction
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+report_timing_summary
+report_hold
+report_transitions 30
+
+foreach net [dict keys $frozen_nets] {
+    $net setDoNotTouch 0
+}
+foreach inst [dict keys $frozen_insts] {
+    $inst setDoNotTouch 0
+}
+
+# placement
+# cells that the repairs left alone are locked, so only new and resized
+# cells are legalised into the free sites beside their nets
+set locked {}
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $base_cells $name] master location orient
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && ![$inst isFixed]} {
+        lappend locked $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+connect_supplies
+
+# changed cells
+set changed_nets [dict create]
+set resized 0
+set moved 0
+set removed 0
+set kept [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set kept $name 1
+    set changed 1
+    if {[dict exists $base_cells $name]} {
+        lassign [dict get $base_cells $name] master location orient
+        if {[[$inst getMaster] getName] ne $master} {
+            incr resized
+        } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            incr moved
+        } else {
+            set changed 0
+        }
+    }
+    if {$changed} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets $net 1
+            }
+        }
+    }
+}
+foreach name [dict keys $base_cells] {
+    if {![dict exists $kept $name]} {
+        incr removed
+    }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $changed_nets] nets changed"
+foreach net [dict keys $changed_nets] {
+    if {[dict exists $frozen_nets $net]} {
+        error "eco: held net [$net getName] was changed"
+    }
+}
+
+# hold-fix cells
+# the resizer names its hold buffers hold*, in the base flow and here
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match *__decap_* [$master getName]]} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+puts [format "eco: hold-fix cells %.1f um2 of %.1f um2 of standard cells, %.2f%%" \
+    $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+
+# global route of the changed nets
+foreach net [dict keys $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion
+
+# detailed route
+# new cells sit in sites that fill held under the routed wires, so the
+# router also moves some neighbouring wires
+detailed_route -output_drc $eco_build/route_drc.rpt -verbose 1
+# kept for a look at the route while the antenna round runs
+write_db $eco_build/route_first.odb
+
+# antennas
+# only a changed net can have a new violation, and the base's own stand in
+# its sign-off
+set changed_names [dict create]
+foreach net [dict keys $changed_nets] {
+    dict set changed_names [$net getName] 1
+}
+set antenna_rounds 1
+for {set round 1} {1} {incr round} {
+    utl::redirectStringBegin
+    set violations [check_antennas -report_file $eco_build/antennas_$round.rpt]
+    utl::redirectStringEnd
+    set changed_violations 0
+    if {$violations > 0} {
+        dict for {name flag} [antenna_nets $eco_build/antennas_$round.rpt] {
+            if {[dict exists $changed_names $name]} {
+                incr changed_violations
+                puts "eco: antenna violation on changed net $name"
+            }
+        }
+    }
+    puts "eco: antenna check $round, $violations nets in violation, $changed_violations of them changed"
+    if {$changed_violations == 0 || $round > $antenna_rounds} {
+        break
+    }
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+    check_placement
+    connect_supplies
+    detailed_route -output_drc $eco_build/route_drc.rpt -verbose 1
+}
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+connect_supplies
+
+write_db $eco_build/route.odb
