@@ -62,10 +62,40 @@ proc antenna_nets {report} {
     return $nets
 }
 
+# base cells that the repairs left alone are locked, so only new and resized
+# cells are legalised, into the free sites beside their nets
+proc place_changed_cells {} {
+    global block base_cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $base_cells $name] || [$inst isFixed]} {
+            continue
+        }
+        lassign [dict get $base_cells $name] master location orient
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+            lappend locked $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # base database
 read_cell_views
 read_db $build/6_final.odb
 set block [ord::get_db_block]
+
+# incremental global route
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+foreach {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental -allow_congestion
 
 # parasitics
 # the base sign-off's extraction of this same database times every net that
@@ -82,6 +112,11 @@ if {![regexp {"build/flow/6_final.odb": "([0-9a-f]{64})"} $signoff_report -> sig
 if {$signed_hash ne $base_hash} {
     error "eco: $base_signoff was run on another build/flow/6_final.odb"
 }
+# the resizer estimates each net that it changes from placement, and the
+# extraction stands for every other net. An estimate from global routes
+# fails on the routed guides (RSZ-0074).
+source $platform/setRC.tcl
+estimate_parasitics -placement
 foreach corner {slow fast} name {ss_100C_1v60 ff_n40C_1v95} {
     utl::teeStringBegin
     set failed [catch {read_spef -corner $corner $base_signoff/parasitics/$name.spef} message]
@@ -152,24 +187,16 @@ foreach inst [dict keys $frozen_insts] {
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dl[xr]* */sky130_fd_sc_hd__*dlclkp*}]
 puts "eco: [dict size $frozen_nets] nets and [dict size $frozen_insts] cells held"
 
-# incremental global route
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-foreach {layer adjustment} $groute_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-remove_fillers
-global_route -start_incremental -allow_congestion
-
 # transitions
-# nets that the resizer changes are timed on the library's wire load until
-# they are routed (EST-0027), so the repair keeps a margin of 10%
+# a margin of 10% covers the difference between the estimate of a new wire
+# and its extraction
 repair_design -slew_margin 10
 set slow_nets [report_transitions 30]
 
 # long wires
-# the resizer estimates a wire straight across the macros, where the routed
-# wire goes round them, so it leaves some nets over the limit. Their drivers
-# take the strongest cell of their kind first.
+# the resizer leaves some extracted wires over the limit where its own
+# estimate of the same wire is under it, so their drivers take the strongest
+# cell of their kind
 set upsized 0
 foreach name $slow_nets {
     set net [sta::sta_to_db_net [get_nets $name]]
@@ -212,26 +239,8 @@ foreach name $slow_nets {
 puts "eco: $upsized drivers of long wires upsized"
 set slow_nets [report_transitions 30]
 
-# the nets still over the limit are cut by length, with every other net held
-set held_nets {}
-set long_wires [dict create]
-foreach name $slow_nets {
-    set net [sta::sta_to_db_net [get_nets $name]]
-    if {![$net isDoNotTouch]} {
-        dict set long_wires $net 1
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isDoNotTouch] && ![dict exists $long_wires $net]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
-puts "eco: [dict size $long_wires] nets cut by length"
-repair_design -slew_margin 10 -max_wire_length 150
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
+# the stronger drivers load their own inputs more
+repair_design -slew_margin 10
 report_transitions 30
 
 # setup
@@ -246,40 +255,33 @@ report_timing_summary
 report_hold
 report_transitions 30
 
+# placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+place_changed_cells
+
+# legalisation moves some new cells away from where the resizer put them,
+# so their nets are repaired once more and the cells placed again
+report_transitions 30
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+place_changed_cells
+report_timing_summary
+report_hold
+report_transitions 30
+
 foreach net [dict keys $frozen_nets] {
     $net setDoNotTouch 0
 }
 foreach inst [dict keys $frozen_insts] {
     $inst setDoNotTouch 0
 }
-
-# placement
-# cells that the repairs left alone are locked, so only new and resized
-# cells are legalised into the free sites beside their nets
-set locked {}
-set added 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $base_cells $name]} {
-        incr added
-        continue
-    }
-    lassign [dict get $base_cells $name] master location orient
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && ![$inst isFixed]} {
-        lappend locked $inst
-        $inst setPlacementStatus LOCKED
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 check_placement
 connect_supplies
 
 # changed cells
 set changed_nets [dict create]
+set changed_insts {}
+set added 0
 set resized 0
 set moved 0
 set removed 0
@@ -288,7 +290,9 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set kept $name 1
     set changed 1
-    if {[dict exists $base_cells $name]} {
+    if {![dict exists $base_cells $name]} {
+        incr added
+    } else {
         lassign [dict get $base_cells $name] master location orient
         if {[[$inst getMaster] getName] ne $master} {
             incr resized
@@ -299,6 +303,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {$changed} {
+        lappend changed_insts $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -345,6 +350,15 @@ foreach net [dict keys $changed_nets] {
     }
 }
 global_route -end_incremental -allow_congestion
+set unrouted 0
+foreach net [dict keys $changed_nets] {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "eco: $unrouted changed nets have no global route"
+}
 
 # detailed route
 # new cells sit in sites that fill held under the routed wires, so the
