@@ -280,7 +280,6 @@ connect_supplies
 
 # changed cells
 set changed_nets [dict create]
-set changed_insts {}
 set added 0
 set resized 0
 set moved 0
@@ -303,7 +302,6 @@ foreach inst [$block getInsts] {
         }
     }
     if {$changed} {
-        lappend changed_insts $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -374,22 +372,24 @@ set changed_names [dict create]
 foreach net [dict keys $changed_nets] {
     dict set changed_names [$net getName] 1
 }
+
+# the loop has a bound of its own, since in a trial without one it kept
+# checking and never repaired, for a reason not found
 set antenna_rounds 1
-for {set round 1} {1} {incr round} {
+for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
     utl::redirectStringBegin
     set violations [check_antennas -report_file $eco_build/antennas_$round.rpt]
     utl::redirectStringEnd
-    set changed_violations 0
+    set changed_violations {}
     if {$violations > 0} {
-        dict for {name flag} [antenna_nets $eco_build/antennas_$round.rpt] {
+        foreach name [dict keys [antenna_nets $eco_build/antennas_$round.rpt]] {
             if {[dict exists $changed_names $name]} {
-                incr changed_violations
-                puts "eco: antenna violation on changed net $name"
+                lappend changed_violations $name
             }
         }
     }
-    puts "eco: antenna check $round, $violations nets in violation, $changed_violations of them changed"
-    if {$changed_violations == 0 || $round > $antenna_rounds} {
+    puts "eco: antenna check $round, $violations nets in violation, [llength $changed_violations] of them changed"
+    if {[llength $changed_violations] == 0 || $round > $antenna_rounds} {
         break
     }
     repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
