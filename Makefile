@@ -8,7 +8,7 @@ SIGNOFF := signoff run signoff/drv.toml
 all: place
 
 include flow/flow.mk
--include flow/eco.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # what continuous integration runs
@@ -35,14 +35,18 @@ scan-shift: $(FLOW_BUILD)/stitch.odb
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
-# every stage to GDS and the views, then every sign-off check and the own
-# checks, which read sign-off's parasitics and power; both always run
+# every stage to GDS and the views of the base, its sign-off and own
+# checks, then the stepping ECO on that base with its views, sign-off and
+# own checks; every step runs whatever fails before it
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures
 SIGNOFF_ARGS ?=
 signoff: handoff-drv
 	$(SIGNOFF) --out build/signoff/drv -j 8 $(SIGNOFF_ARGS); status=$$?; \
-	scripts/own_checks.sh build/signoff/drv || status=1; \
+	scripts/own_checks.sh build/signoff/drv drv || status=1; \
+	$(MAKE) handoff-drv_eco || status=1; \
+	signoff run signoff/drv_eco.toml --out build/signoff/drv_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
+	scripts/own_checks.sh build/signoff/drv_eco drv_eco || status=1; \
 	exit $$status
 
 own-checks:

@@ -9,6 +9,12 @@ if {![dict exists $revision_builds $revision]} {
     error "final: unknown revision $revision, not one of [dict keys $revision_builds]"
 }
 set final_build [dict get $revision_builds $revision]
+
+# the stepping's views carry its own limits, 60 ps of hold uncertainty and
+# 0.75 ns of transition
+if {$revision eq "drv_eco"} {
+    set ::drv_stepping extended
+}
 set handoff build/handoff/$revision
 set spef $handoff/drv_top.spef
 file mkdir $handoff

@@ -6,21 +6,31 @@ openroad="env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thre
 signoff_out=${1:-build/signoff/drv}
 revision=${2:-drv}
 case $revision in
-  drv) final_build=build/flow; out=build/own_checks ;;
-  drv_eco) final_build=build/eco; out=build/own_checks_eco ;;
+  drv) layout=build/flow ;;
+  drv_eco) layout=build/eco ;;
   *) echo "own checks: unknown revision $revision"; exit 1 ;;
 esac
-final=$final_build/6_final.odb
+out=build/own_checks/$revision
+final=$layout/6_final.odb
 mkdir -p "$out"
 
 checks=(
   "reset_xcheck scripts/reset_xcheck.sh"
-  "scan_shift scripts/scan_shift.sh $final_build/6_final.v"
+  "scan_shift scripts/scan_shift.sh $layout/6_final.v"
   "floorplan env CHECK_DB=$final CHECK_STAGE=routed $openroad scripts/check_floorplan.tcl"
   "clock env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef $openroad scripts/check_clock.tcl"
   "eco_scope env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef SPEF_FAST=$signoff_out/parasitics/ff_n40C_1v95.spef $openroad scripts/eco_scope.tcl"
   "sram_power python3 scripts/sram_power.py $signoff_out"
 )
+
+# the stepping is an ECO on the routed block
+if [ "$revision" = drv_eco ]; then
+  checks+=(
+    "eco_changes python3 scripts/eco_changes.py build/flow/6_final.def $signoff_out/report.json"
+    "hold_share python3 scripts/hold_share.py $layout/6_final.def ${FLOW_HOME:-}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+    "supply_macros python3 scripts/supply_macros.py build/flow/6_final.def $layout/6_final.def"
+  )
+fi
 
 # a failing check listed in signoff/pending under its name is reported and
 # not counted, and a listed check that passes must leave the list
