@@ -165,6 +165,26 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - outline study
 
+   * - third routed pass, global route after repair, balance and antennas
+     - global route
+     - 0.082
+     - 0
+     - 0.030
+     - 0
+     - -
+     - -
+     - third routed pass
+
+   * - third routed pass, sign-off (extracted)
+     - sign-off
+     - -0.085
+     - -0.16
+     - 0.047
+     - -
+     - 0
+     - 315,760 without taps
+     - third routed pass
+
 Records
 -------
 
@@ -180,3 +200,4 @@ Records
    2026-12-21-macro-edges-on-grid
    2026-12-21-second-routed-pass
    2026-12-21-outline-study
+   2026-12-21-third-routed-pass
