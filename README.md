@@ -10,18 +10,18 @@ per cycle at 83.3 MHz. Settings and status are reached over an 8-bit register
 ring on its own 20 MHz clock. The block is one flat sky130hd design, `drv_top`,
 with ten OpenRAM SRAM macros.
 
-![Routed block](runs/images/second-routed-pass.png)
+![Routed block](runs/images/third-routed-pass.png)
 
 The block is not signed off. `make signoff` builds every stage from
-synthesis to the final database, the GDS and the hand-off views, and runs
-the sign-off command on all of it in both modes, then the project's own
-checks. In the second routed pass (run: second routed pass) sign-off passed
-26 checks, DRC and LVS among them, and failed three: setup at the slow
-corner by 0.025 ns on two endpoints, slew and capacitance on 68 pins
-(most of them SRAM input nets loaded with antenna diodes), and 20 nets with
-an antenna violation. The own checks pass apart from the clock tree's
-insertion, skew and transition and the utilization. Each miss stands in
-`signoff/pending` with its figure.
+synthesis to the final database, the GDS and the hand-off views, runs the
+sign-off command on all of it in both modes and the project's own checks,
+then applies the stepping ECO to that database and signs the stepping
+revision off the same way. In the third routed pass (run: third routed
+pass) sign-off passed 24 checks, DRC and LVS among them. Open or failed are
+slew on two long data nets that repair leaves alone, setup by 0.085 ns on
+two endpoints, 19 nets with an antenna violation, and the die-area goal;
+the own checks miss the clock tree's insertion (3.497 ns) and transition
+and the utilization. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,29 +31,29 @@ and power and IR drop on the SRAMs' Liberty power: those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,610 cycles | bench `test=workload`, second routed pass |
-| Size | about 24,500 cells planned, at most 49,000 | 24,490 cells synthesized; 35,687 placed cells at sign-off (fill and taps aside, 8,327 antenna diodes included) | second routed pass |
-| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.025 ns on 2 of 11,387 endpoints (sign-off, functional mode); shift mode +4.56 ns | second routed pass |
-| Hold, every corner and mode | met | +0.013 ns at ff_n40C_1v95 (sign-off); removal in the shift mode met | second routed pass |
-| Ring clock and scan shift | 50 ns | met in both modes at every corner (sign-off) | second routed pass |
-| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.549 ns, 0.739 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.218 ns, 0.019 ns | second routed pass |
-| Clock transition | 0.75 ns | 0.897 ns on a clock net (own check); clock pins at most 116 ps at tt (sign-off) | second routed pass |
-| Max transition | 1.5 ns | 68 pins over at ss, worst 3.198 ns at an SRAM data input (sign-off) | second routed pass |
-| Utilization by the plan's definition | 45% routed | 20.4% | second routed pass |
-| Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, core aspect 1.30 | floorplan sized by the aspect |
+| Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,616 cycles | bench `test=workload`, third routed pass |
+| Size | about 24,500 cells planned, at most 49,000 | 25,022 cells synthesized, 23,841 logic cells at sign-off of 49,000 planned; 36,503 placed cells (fill and taps aside, diodes included) | third routed pass |
+| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.085 ns on 2 of 11,941 endpoints (sign-off, functional mode); shift mode +5.46 ns | third routed pass |
+| Hold, every corner and mode | met | +0.047 ns at ff_n40C_1v95 (sign-off); removal in the shift mode met | third routed pass |
+| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | third routed pass |
+| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.497 ns, 0.505 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.191 ns, 0.011 ns | third routed pass |
+| Clock transition | 0.75 ns | 0.862 ns at a tap buffer's input (own check); clock pins at most 94 ps at tt (sign-off) | third routed pass |
+| Max transition | 1.5 ns | 48 pins over at ss on two nets, worst 3.283 ns at a `nand2_1` output (sign-off) | third routed pass |
+| Utilization by the plan's definition | 45% routed | 20.8% | third routed pass |
+| Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, aspect 1.29 | floorplan sized by the aspect, outline study |
 | Die area | at most 3,470,000 um2 | 4,386,000 um2; no outline at or under 3.95 mm2 routed globally without overflow | outline study |
-| Global route | no overflow | 0 in the global-route stage; one routing cell over by one after the route stage's reroute | macro edges on the routing grid, second routed pass |
-| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | second routed pass |
-| Antennas | none | 20 nets (263 before the round on the routed wires) | second routed pass |
-| DRC, LVS | clean | clean (sign-off) | second routed pass |
-| Power, workload at typical | stated | 70.4 mW, 41.9 mW of it in the SRAMs (estimate) | second routed pass |
-| Static IR drop | 3% per rail | 0.25% (4.4 mV), estimate | second routed pass |
-| Full scan | every flop on a chain, 9 chains | 9 chains of 74 to 576 flops; shift simulation passes on the routed netlist | second routed pass |
+| Global route | no overflow | 0 in the global-route stage | third routed pass |
+| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | third routed pass |
+| Antennas | none | 19 nets (249 before the round on the routed wires) | third routed pass |
+| DRC, LVS | clean | clean (sign-off) | third routed pass |
+| Power, workload at typical | stated | 70.5 mW, 41.8 mW of it in the SRAMs (estimate) | third routed pass |
+| Static IR drop | 3% per rail | 0.26% (4.7 mV), estimate | third routed pass |
+| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the routed netlist | third routed pass |
 | Clock gating | gates with a test enable | 12 `sdlclkp` gates, test enable on `scan_en` | synthesis |
-| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | second routed pass |
-| Coverage | 90% of lines and branches | 99.71% and 99.18% | CI, second routed pass |
-| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | second routed pass |
-| Stepping ECO scope | under 4% of instances | 0.82% on the routed block (275 nets over 0.75 ns, 18 hold endpoints under 60 ps) | second routed pass |
+| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | third routed pass |
+| Coverage | 90% of lines and branches | 99.35% and 98.80% | third routed pass |
+| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | third routed pass |
+| Stepping ECO scope | under 4% of instances | 0.78% on the routed block (284 nets over 0.75 ns, 2 hold endpoints under 60 ps) | third routed pass |
 
 ## RTL freeze
 
