@@ -142,6 +142,10 @@ clock tree's skew is now under its limit::
      - 0.82%
      - 0.78%
 
+.. image:: images/third-routed-pass.png
+   :alt: The routed block of the third pass, macros in pink, signal routes in
+         the bands and gaps
+
 Clock tree trials
 -----------------
 
