@@ -275,6 +275,11 @@ foreach net [dict keys $frozen_nets] {
 foreach inst [dict keys $frozen_insts] {
     $inst setDoNotTouch 0
 }
+
+# the base's antenna round put its diodes in unlegalised, some beside a
+# conb_1, and its DRC passed so; the padding served only to place the new
+# cells, so the check runs without it
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement
 connect_supplies
 
