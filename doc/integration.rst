@@ -71,44 +71,62 @@ extraction with the constraints' derates.
    * - ``clk``
      - timing model
      - ss_100C_1v60
-     - 2.518 ns
-     - 3.129 ns
-     - second routed pass
+     - 2.717 ns
+     - 3.084 ns
+     - third routed pass
    * - ``clk``
      - timing model
      - ff_n40C_1v95
-     - 0.967 ns
-     - 1.275 ns
-     - second routed pass
+     - 1.009 ns
+     - 1.252 ns
+     - third routed pass
    * - ``clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
-     - 2.810 ns
-     - 3.549 ns
-     - second routed pass
+     - 2.992 ns
+     - 3.497 ns
+     - third routed pass
    * - ``ring_clk``
      - timing model
      - ss_100C_1v60
-     - 1.020 ns
-     - 1.035 ns
-     - second routed pass
+     - 1.010 ns
+     - 1.018 ns
+     - third routed pass
    * - ``ring_clk``
      - timing model
      - ff_n40C_1v95
+     - 0.406 ns
      - 0.411 ns
-     - 0.419 ns
-     - second routed pass
+     - third routed pass
    * - ``ring_clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
-     - 1.199 ns
-     - 1.218 ns
-     - second routed pass
+     - 1.181 ns
+     - 1.191 ns
+     - third routed pass
 
-The mean arrival of ``clk`` at its registers, against which the port budgets
-count, is 2.991 ns at ss_100C_1v60 in sign-off (run: second routed pass).
-The clock pins load the top's clock net with 36.9 fF on ``clk`` and 10.7 fF
-on ``ring_clk`` (timing models, run: second routed pass).
+The port budgets count from the mean arrival of each clock at its registers.
+In sign-off it is the same in both modes (run: third routed pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 3.070 ns
+     - 1.698 ns
+     - 1.120 ns
+   * - ``ring_clk``
+     - 1.131 ns
+     - 0.648 ns
+     - 0.438 ns
+
+The clock pins load the top's clock net with 19.7 fF on ``clk`` and 10.6 fF
+on ``ring_clk`` in the slow models, and with 20.1 fF and 10.7 fF in the fast
+ones (run: third routed pass).
 
 Port budgets
 ------------
@@ -120,7 +138,11 @@ the register nearest the mean arrival of its clock at every corner. The
 top level must deliver an input within the maximum and keep it at least the
 minimum after the edge, and must capture an output with the given delay to
 spare. The register column names the register at the end of each port's
-worst path in the functional mode (run: second routed pass).
+worst path in the functional mode (run: third routed pass). Every stream
+input is captured in a register at the port. ``u_stream_in/port_beat`` holds
+``s_axis_tlast`` in bit 0, ``s_axis_tuser`` in bits 3 to 1 and
+``s_axis_tdata`` in bits 67 to 4, and ``u_stream_in/port_valid_raw`` holds
+``s_axis_tvalid``.
 
 .. list-table::
    :header-rows: 1
@@ -134,22 +156,22 @@ worst path in the functional mode (run: second routed pass).
      - ``clk``
      - 4.8 ns, 0 ns
      -
-     - ``u_stream_in/head[*]``
+     - ``u_stream_in/port_beat[67:4]``
    * - ``s_axis_tvalid``
      - ``clk``
      - 4.8 ns, 0 ns
      -
-     - ``u_stream_in/head[*]`` (enable)
+     - ``u_stream_in/port_valid_raw``
    * - ``s_axis_tuser[2:0]``
      - ``clk``
      - 4.8 ns, 0 ns
      -
-     - ``u_stream_in/next_x[*]``, ``next_y[*]``
+     - ``u_stream_in/port_beat[3:1]``
    * - ``s_axis_tlast``
      - ``clk``
      - 4.8 ns, 0 ns
      -
-     - ``u_stream_in/s_axis_tready``
+     - ``u_stream_in/port_beat[0]``
    * - ``s_axis_tready``
      - ``clk``
      -
@@ -167,12 +189,17 @@ worst path in the functional mode (run: second routed pass).
      - 5.4 ns, 0 ns
      - ``u_stream_out/m_axis_tdata[*]``, ``m_axis_tvalid``,
        ``m_axis_tuser[*]``, ``m_axis_tlast``
-   * - ``ring_in_data[7:0]``, ``ring_in_valid``
+   * - ``ring_in_data[7:0]``
      - ``ring_clk``
      - 25 ns, 0 ns
      -
-     - ``u_ring_node/access_write_data[*]`` (enable),
-       ``u_ring_node/ring_out_data[*]``
+     - ``u_ring_node/access_write_data[*]``, ``access_address[*]``,
+       ``access_write``, ``local_run``
+   * - ``ring_in_valid``
+     - ``ring_clk``
+     - 25 ns, 0 ns
+     -
+     - ``u_ring_node/access_write_data[*]`` (enable)
    * - ``ring_out_data[7:0]``, ``ring_out_valid``
      - ``ring_clk``
      -
@@ -209,7 +236,9 @@ worst path in the functional mode (run: second routed pass).
      -
      - clock gates' test enable, reset bypass
 
-The reference registers are the same in both modes.
+The reference registers below are those of the constraints view and are the
+same in both modes. Sign-off resolves the same budgets on its own extraction
+and may pick another register at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +247,11 @@ The reference registers are the same in both modes.
      - Reference register (clock pin)
      - Run
    * - ``clk``
-     - ``u_validate/res_data[27]$_DFF_PN0_/CLK``
-     - second routed pass
+     - ``u_sweep/group[21]$_DFF_P_/CLK``
+     - third routed pass
    * - ``ring_clk``
-     - ``u_ring_node/response_data[11]$_SDFFCE_PP0P_/CLK``
-     - second routed pass
+     - ``u_ring_node/response_data[12]$_SDFFCE_PP0P_/CLK``
+     - third routed pass
 
 The resets are asserted asynchronously and released through a synchronizer
 of their own clock. Their delay to the registers is bounded at 12 ns with
@@ -247,33 +276,33 @@ output delay with a minimum of 0 ns, ``rst_n`` with ``clk`` and
      - Last register (``scan_out``)
    * - 0
      - ``u_ram_seg4/rd_data[31]``
-     - ``u_sweep/image_y[2][8]``
+     - ``u_plane_accum/add_weighted_y[6]``
    * - 1
-     - ``u_plane_solve/divisor[1]``
-     - ``u_plane_accum/add_gx_valid``
+     - ``u_plane_accum/add_weighted_y[1]``
+     - ``u_ram_seg0/rd_data[23]``
    * - 2
-     - ``u_sweep/u_window/window[29]``
-     - ``u_sweep/above_disparity[0][66]``
+     - ``u_plane_accum/wait_gx[2]``
+     - ``u_sweep/above_disparity[0][55]``
    * - 3
-     - ``u_sweep/above_disparity[0][67]``
-     - ``u_validate/x3[4]``
+     - ``u_sweep/above_disparity[0][65]``
+     - ``u_validate/acc_segment[3]``
    * - 4
-     - ``u_validate/above_disp_wr_addr[6]``
-     - ``u_stream_out/store[0][0]``
+     - ``u_sweep/pipe_data[0][182]``
+     - ``u_sweep/pipe_user[0][15]``
    * - 5
-     - ``u_stream_out/store[1][0]``
-     - ``u_stream_out/store[1][31]``
+     - ``u_ram_above_disp/rd_data[5]``
+     - ``u_stream_out/store[9][7]``
    * - 6
-     - ``u_stream_out/store[3][31]``
-     - ``u_validate/margin2[1]``
+     - ``u_stream_out/store[4][64]``
+     - ``u_stream_out/store[9][23]``
    * - 7
-     - ``u_validate/margin2[2]``
-     - ``u_regs/ready_delay[3]``
+     - ``u_stream_out/store[4][23]``
+     - ``u_regs/g_edge[2].bank_value[13]``
    * - 8
-     - ``u_ring_node/ring_out_data[2]``
-     - ``u_ring_node/access_write_data[15]``
+     - ``u_ring_node/ring_out_valid``
+     - ``u_ring_node/access_request``
 
-The chain ends are those of the second routed pass, and scan stitching may
+The chain ends are those of the third routed pass, and scan stitching may
 choose others in a later run.
 
 Power
@@ -313,12 +342,13 @@ three pieces inside the core (x from 15.64 to 722.08 um, 829.04 to
 must not be relied on as a connection point.
 
 The specification limits the static IR drop to 3% of the supply on each
-rail. The block used 0.25% (4.4 mV) at the typical corner with the activity
-of the workload run, fed at both ends of every strap that crosses the die
-(run: second routed pass). The top level's drop between its supply pads and
-the block's edges must stay within the rest of the limit, 2.75% of the
-supply on each rail. Power at the typical corner is 70.4 mW, of which the
-SRAMs take 41.9 mW (run: second routed pass).
+rail. The block used 0.263% (4.73 mV) on ``VDD`` and 0.254% (4.57 mV) on
+``VSS`` at the typical corner with the activity of the workload run, fed at
+both ends of every strap that crosses the die (run: third routed pass). The
+top level's drop between its supply pads and the block's edges must stay
+within the rest of the limit, 2.73% of the supply on each rail. Power at the
+typical corner is 70.5 mW, of which the SRAMs take 41.8 mW (run: third
+routed pass).
 
 SRAM estimates
 --------------
@@ -337,11 +367,20 @@ the models' earliest and latest insertion.
      - Value
      - Run
    * - SRAM power at the typical corner
-     - 41.9 mW of 70.4 mW
-     - second routed pass
-   * - static IR drop, worst rail
-     - 0.25% (4.4 mV)
-     - second routed pass
+     - 41.8 mW of 70.5 mW
+     - third routed pass
+   * - power of each SRAM, 1 kbyte and 2 kbyte macros
+     - 3.14 mW and 4.63 mW
+     - third routed pass
+   * - static IR drop, worst rail (``VDD``)
+     - 0.263% (4.73 mV)
+     - third routed pass
+   * - worst setup slack through an SRAM, ss_100C_1v60
+     - +2.948 ns, into ``u_ram_sweep1`` ``addr1[5]``
+     - third routed pass
+   * - worst hold slack through an SRAM, ff_n40C_1v95
+     - +0.199 ns, into ``u_ram_above_disp`` ``din0[6]``
+     - third routed pass
 
 Hand-off views
 --------------
@@ -415,8 +454,8 @@ models' arcs itself.
 The port drivers of the constraints do stay in place, so each arc contains
 the load-dependent delay of a ``buf_4`` driving the block's own port net.
 With ``buf_1`` at every input the earliest ``clk`` insertion of the slow
-model rose from 2.518 to 3.040 ns, and with ``buf_16`` it fell to 2.396 ns
-(run: second routed pass). A top level that times its own drivers into the
+model rose by 0.522 ns, and with ``buf_16`` it fell by 0.122 ns (run: second
+routed pass). A top level that times its own drivers into the
 models' pin capacitance counts that part twice.
 
 The constraints are written by ``write_sdc`` after the mode's constraints
@@ -427,8 +466,8 @@ and no ``source`` command or procedure call, and the final stage fails if
 one is left. They keep ``set_propagated_clock`` on both clocks and every
 port budget. Read back alone into a session with both corners and the SPEF,
 with ``source`` disabled, each file gave no warning and the same worst setup
-and hold slack at both corners as the project's constraints (run: second
-routed pass).
+and hold slack at both corners as the project's constraints of that run
+(run: third routed pass).
 
 .. list-table::
    :header-rows: 1
@@ -438,24 +477,24 @@ routed pass).
      - Time on 2 threads
    * - final database
      - ``6_final.odb``, ``.def``, ``.v``, ``_pg.v``
-     - 39 s
+     - 40 s
    * - parasitics
      - ``drv_top.spef``
-     - 63 s
+     - 55 s
    * - abstract
      - ``drv_top.lef``
-     - 12 s
+     - 11 s
    * - timing model, each mode and corner
      - ``drv_top_MODE_CORNER.lib``
-     - 31 to 35 s
+     - 24 to 33 s
    * - constraints, each mode
      - ``drv_MODE.sdc``
-     - 35 to 36 s
+     - 29 to 30 s
    * - GDS (KLayout)
      - ``6_final.gds``
-     - 17 s
+     - 16 s
 
-The times are those of the hand-off views of the second routed pass.
+The times are those of the hand-off views of the third routed pass.
 
 Stepping
 --------
@@ -498,14 +537,22 @@ the stepping's first complete run, which has not been made yet.
 Open items
 ----------
 
-- The block is not signed off. In the second routed pass, setup missed by
-  0.025 ns at ss_100C_1v60 from ``s_axis_tuser[0]`` to
-  ``u_stream_in/next_x[7]``, 68 pins broke the 1.5 ns transition limit
-  (SRAM inputs loaded with antenna diodes), one SRAM output broke its
-  capacitance limit, and 20 nets broke an antenna rule. The project's own
-  checks found the ``clk`` insertion at 3.549 ns against 3.0 ns, its skew
-  at 0.739 ns against 0.7 ns and a clock transition of 0.897 ns against
-  0.75 ns. The views are those of this layout.
+- The block is not signed off. In the third routed pass, setup missed by
+  0.085 ns at ss_100C_1v60 on 2 of 11,941 endpoints, from
+  ``u_plane_accum/clear_active`` to ``u_stream_in/s_axis_tready``. 48 pins
+  on two nets (``seg_wr_data[159]`` and ``sweep0_wr_data[31]``) broke the
+  1.5 ns transition limit, worst 3.283 ns, and 19 nets broke an antenna
+  rule. The project's own checks found the ``clk`` insertion at 3.497 ns
+  against 3.0 ns and a clock transition of 0.862 ns against 0.75 ns, while
+  the skew of 0.505 ns is within 0.7 ns. The die of 4,386,000 um2 is over
+  the specification's 3,470,000 um2, and utilization is 20.8% against 45%.
+  The views are those of this layout.
+- The shift mode's constraints view gives ``scan_en`` a second budget
+  against ``ring_clk`` and two false paths through it between the clocks.
+  This leaves the crossings through ``scan_en`` without a bound, and
+  sign-off's constrained check failed on them. The project's constraints now
+  bound ``scan_en`` to the ring chain at 50 ns instead, and a view written
+  from them will carry that bound.
 - The stepping's views have not been made. They need the stepping's routed
   database, which its own ECO flow writes.
 - The stepping's views are written with the base's mode constraints unless
@@ -516,9 +563,12 @@ Open items
   drivers have not been written.
 - The SPEF and the models rest on the platform's nominal RC corner, while
   sign-off extracts a maximum and a minimum RC corner of its own. On the
-  hand-off SPEF, hold at ff_n40C_1v95 reads -0.028 ns in both modes, at
-  ``u_plane_accum/add_weighted_x[11]``, where sign-off found +0.013 ns
-  (run: second routed pass).
+  hand-off SPEF, setup at ss_100C_1v60 reads +0.163 ns at
+  ``u_stream_in/s_axis_tready`` in the functional mode, where sign-off found
+  -0.085 ns, so a top level timed on this SPEF does not see the setup miss.
+  Hold at ff_n40C_1v95 reads +0.028 ns in both modes, at the scan input of
+  ``u_sweep/u_plane/distance_y[6]``, where sign-off found +0.047 ns (run:
+  third routed pass).
 - Timing, power and IR drop through the SRAMs are estimates from their
   typical-only views.
 - The lowest ``VDD`` met5 strap does not reach the die edge.
