@@ -108,12 +108,6 @@ if {$::drv_mode eq "flow"} {
     # hold, and repair_design buffers the scan_en tree by slew and fanout.
     set_false_path -setup -from $scan_controls
 }
-if {$::drv_mode eq "shift"} {
-    # scan_en also reaches the ring chain's flops. It changes only between
-    # shift bursts, with both clocks at 50 ns, so it has the shift budget of
-    # 25 ns after its input delay there too, not the 12 ns crossing bound.
-    set_max_delay 50.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-}
 set_input_delay {*}$ring_clock -max 25.0 $ring_side_inputs
 set_input_delay {*}$ring_clock -min 0.0 $ring_side_inputs
 set_output_delay {*}$ring_clock -max 25.0 [list {*}$ring_outputs {*}$ring_scan_outputs]
@@ -122,10 +116,18 @@ set_output_delay {*}$ring_clock -min 0.0 [list {*}$ring_outputs {*}$ring_scan_ou
 # clock crossings
 # clk and ring_clk are asynchronous. Every crossing passes a synchronizer or a
 # handshake register that holds still, so bound its delay by one core period.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# as above, from the ring node into the core
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# asynchronous clocks have no hold relation
+# In the shift mode both clocks come from the tester at 50 ns and the paths
+# between them are timed as synchronous: scan_en reaches the ring chain at
+# its shift budget, and every other such path ends on a D input that the
+# scan multiplexer ignores while scan_en is 1.
+if {$::drv_mode ne "shift"} {
+    set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+    # as above, from the ring node into the core
+    set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+}
+# asynchronous clocks have no hold relation, and in the shift mode the
+# paths between them end on ignored D inputs or start at scan_en, which
+# changes only between shift bursts
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # as above, from the ring node into the core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
