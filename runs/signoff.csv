@@ -1,16 +1,17 @@
 name,figure,value
-drv,bench_frame_cycles,951610
-drv,bench_solve_cycles,29463
-drv,cell_area_um2,309148
+drv,bench_frame_cycles,951616
+drv,bench_solve_cycles,29464
+drv,cell_area_um2,315764
 drv,core_area_um2,4.25177e+06
 drv,die_area_um2,4.38609e+06
-drv,excepted_endpoints,1032
+drv,die_aspect,1.29349
+drv,excepted_endpoints,851
 drv,exceptions,10
-drv,hold_slack_ns,0.013369
+drv,hold_slack_ns,0.046649
 drv,max_delays_ns,12
 drv,period_ns,12
-drv,power_mw,70.3866
-drv,setup_slack_ns,-0.025238
-drv,synth_cells,24490
-drv,timed_endpoints,23982
-drv,wire_length_um,1.90299e+06
+drv,power_mw,70.5318
+drv,setup_slack_ns,-0.084613
+drv,synth_cells,25022
+drv,timed_endpoints,29996
+drv,wire_length_um,1.8619e+06
