@@ -174,3 +174,43 @@ proc save_stage {name} {
     global build
     write_db $build/$name.odb
 }
+
+# Drivers that repair_design leaves over the slew limit take the strongest
+# cell of their kind. In two routed passes it never changed the nand2_1 on
+# seg_wr_data[159] and on sweep0_wr_data[31], at 3.2 to 3.5 ns, for a reason
+# inside the tool that was not found. Returns the number of cells upsized.
+proc upsize_slew_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::redirectStringEnd]
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+            dict set drivers [get_cells -of_objects $driver] 1
+        }
+    }
+    set upsized 0
+    foreach cell [dict keys $drivers] {
+        set master [get_property $cell ref_name]
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]
+            || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> kind size]} {
+            continue
+        }
+        set strongest ""
+        foreach candidate [get_lib_cells -quiet */${kind}_*] {
+            if {[regexp "^${kind}_(\\d+)\$" [get_name $candidate] -> drive] && $drive > $size} {
+                set size $drive
+                set strongest [get_name $candidate]
+            }
+        }
+        if {$strongest ne ""} {
+            puts "upsize: [get_full_name $cell] $master to $strongest"
+            replace_cell $cell $strongest
+            incr upsized
+        }
+    }
+    return $upsized
+}

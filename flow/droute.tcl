@@ -22,6 +22,7 @@ global_route -congestion_iterations 15 -allow_congestion
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout
 repair_design -slew_margin $slew_margin
+puts "droute: [upsize_slew_violators] drivers upsized past repair_design"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

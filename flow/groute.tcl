@@ -37,6 +37,7 @@ if {$groute_input eq "cts"} {
     # placement parasitics miss the detours around the macro rows
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     repair_design -slew_margin $slew_margin
+    puts "groute: [upsize_slew_violators] drivers upsized past repair_design"
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 

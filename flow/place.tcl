@@ -16,14 +16,14 @@ foreach port {LO HI} {
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
 global_placement -timing_driven -density $placement_density
 
-# sram pins
-# Each SRAM output drives its capture register, and each input gets a buffer
-# of its own, both placed at the pin. Left to placement, capture registers
-# stood up to 93 um from the pin, over the output's 27.56 fF limit, and input
-# nets of up to 650 um reached the pin with six antenna diodes and a 3.2 ns
-# slew that repair_design left as it was. A tie-driven input keeps its tie.
+# sram read pins
+# Each SRAM output drives its capture register, which is placed at the pin.
+# Left to placement, one stood 93 um from its pin, over the SRAM output's
+# 27.56 fF limit (run: second routed pass). SRAM inputs get no buffer of
+# their own: at the pin a buf_2 showed the long input nets a fifth of the
+# SRAM input's gate area, and 11 of the 19 antenna nets of the third routed
+# pass ended on one.
 set block [ord::get_db_block]
-set pin_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [ord::microns_to_dbu $macro_halo]
 
@@ -48,49 +48,29 @@ proc beside_pin {iterm} {
 }
 
 set capture_moved 0
-set input_buffers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        set name [[$iterm getMTerm] getName]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || $name in {clk0 clk1}} {
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
             continue
         }
-        if {[$iterm isOutputSignal]} {
-            set loads {}
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal]} {
-                    lappend loads $load
-                }
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
             }
-            if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
-                error "place: [$inst getName]/$name drives more than its capture register"
-            }
-            [[lindex $loads 0] getInst] setLocation {*}[beside_pin $iterm]
-            incr capture_moved
-            continue
         }
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
-            continue
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+            error "place: [$inst getName]/[[$iterm getMTerm] getName] drives more than its capture register"
         }
-        set buffer_name sram_input_$input_buffers
-        set buffer [odb::dbInst_create $block $pin_buffer $buffer_name]
-        set buffer_net [odb::dbNet_create $block $buffer_name]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $buffer_net
-        $iterm disconnect
-        $iterm connect $buffer_net
-        $buffer setLocation {*}[beside_pin $iterm]
-        $buffer setPlacementStatus PLACED
-        incr input_buffers
+        [[lindex $loads 0] getInst] setLocation {*}[beside_pin $iterm]
+        incr capture_moved
     }
 }
-
-puts "place: $capture_moved capture registers moved to their SRAM pins, $input_buffers SRAM inputs buffered at the pin"
+puts "place: $capture_moved capture registers moved to their SRAM pins"
 
 # legalisation
 # conb_1 beside some cells breaks npc.2 in the layout
