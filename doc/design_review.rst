@@ -208,13 +208,16 @@ layout and reports of the second routed pass.
        change the same bit of ``u_ram_sweep0``; the reason inside the tool
        was not found. The SRAM inputs' gate area of 0.06 um2 had no source.
      - high
-     - Each SRAM input gets a buffer of its own at the pin, and each read
-       pin's capture register is placed at the pin. The SRAM views' gate
-       areas come from the kit's SPICE netlist (0.6 um2 at each data,
-       address and control input, 0.222 um2 at a clock pin). Layer jumpers
-       are tried before diodes, and the routed wires get one antenna
-       iteration.
-     - run: third routed pass
+     - Each read pin's capture register is placed at the pin. The SRAM
+       views' gate areas come from the kit's SPICE netlist (0.6 um2 at each
+       data, address and control input, 0.222 um2 at a clock pin). Layer
+       jumpers are tried before diodes, and the routed wires get one
+       antenna iteration. A driver that ``repair_design`` leaves over the
+       slew limit takes the strongest cell of its kind. A buffer at each
+       SRAM input, tried in the third pass, left 11 of the 19 antenna nets
+       on its smaller gate and was dropped.
+     - run: third routed pass; the flow after it from placement to global
+       route (3,718 diodes against 6,564, both drivers upsized)
    * - P4
      - The worst setup path ran from ``s_axis_tuser[0]`` through the frame
        logic to ``u_stream_in/next_x[7]``, -0.025 ns, although the port's

@@ -526,13 +526,16 @@ tall bands and leaves room for the repair buffers. Detailed placement keeps one
 site free on either side of each tie cell.
 
 After global placement every SRAM read pin's capture register is moved to
-the pin, and every SRAM input that is not tied gets a ``buf_2`` of its own
-beside the pin (248 registers and 454 buffers). Left to placement, a capture
-register stood 93 um from its pin, over the SRAM output's 27.56 fF limit,
-and an input net ran 650 um from a ``nand2_1`` to the pin, where it took six
-antenna diodes and kept a 3.2 ns slew that ``repair_design`` left alone
-(run: second routed pass). Each input now ends on a short net from its
-buffer, and the long net ends on a standard cell's gate.
+the pin (248 registers). Left to placement, a capture register stood 93 um
+from its pin, over the SRAM output's 27.56 fF limit (run: second routed
+pass). The third routed pass also gave every SRAM input a ``buf_2`` of its
+own beside the pin. With the SRAM inputs at their real gate area of 0.6
+um2, the buffer's smaller gate then ended the long nets, and 11 of the 19
+antenna nets left on the routed block ended on one, so the flow no longer
+adds them. The two long input nets whose ``nand2_1`` driver
+``repair_design`` leaves at 3.2 to 3.5 ns are handled in the global-route
+and detailed-route stages, where every driver still over the slew limit
+after ``repair_design`` takes the strongest cell of its kind.
 
 .. list-table::
    :header-rows: 1
