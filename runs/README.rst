@@ -185,6 +185,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 315,760 without taps
      - third routed pass
 
+   * - stepping ECO trial on the second pass, sign-off of 20 checks
+     - sign-off
+     - 0.016
+     - 0
+     - 0.032 (60 ps)
+     - -
+     - -
+     - -
+     - stepping ECO trials
+
 Records
 -------
 
@@ -201,3 +211,4 @@ Records
    2026-12-21-second-routed-pass
    2026-12-21-outline-study
    2026-12-21-third-routed-pass
+   2026-12-21-stepping-eco-trials
