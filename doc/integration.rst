@@ -499,40 +499,44 @@ The times are those of the hand-off views of the third routed pass.
 Stepping
 --------
 
-The table compares the stepping with the base. Its figures will come from
-the stepping's first complete run, which has not been made yet.
+The stepping ``drv_eco`` has the same ports, outline, supply pins, clock
+tree and macros as the base, so the clock insertion and the supply figures
+above hold for both. It has not been delivered yet: no complete run of the
+stepping has been made on the current base. The table gives the first
+trial, on the base of the second routed pass, with a sign-off of 20 checks
+(run: stepping ECO trials). Its base column is timed at the stepping's
+limits.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``drv`` (base)
-     - ``drv_eco`` (stepping)
-     - Run
-   * - setup slack, ss_100C_1v60
+     - ``drv`` at the stepping's limits
+     - ``drv_eco``
+   * - setup WNS / TNS, func, ss_100C_1v60
+     - -0.028 / -0.033 ns
+     - +0.016 / 0 ns
+   * - setup WNS / TNS, shift, ss_100C_1v60
+     - +4.563 / 0 ns
+     - +4.839 / 0 ns
+   * - hold WNS at ss_100C_1v60, 40 / 60 ps
+     - 0.151 / 0.131 ns
+     - 0.269 / 0.249 ns
+   * - hold WNS at ff_n40C_1v95, 40 / 60 ps
+     - 0.013 / -0.007 ns
+     - 0.052 / 0.032 ns
+   * - largest transition, ss_100C_1v60
+     - 3.198 ns
+     - 3.767 ns
+   * - nets over 0.75 ns
+     - 275
+     - 92
+   * - cells added / resized / moved
      -
-     -
-     -
-   * - hold slack, ff_n40C_1v95
-     -
-     -
-     -
-   * - worst transition
-     -
-     -
-     -
-   * - ``clk`` insertion, earliest and latest
-     -
-     -
-     -
-   * - static IR drop
-     -
-     -
-     -
-   * - instances changed by the ECO
-     -
-     -
-     -
+     - 213 / 397 / 213 (2.31%)
+   * - hold-fix cells, share of cell area
+     - 0.02%
+     - 0.03%
 
 Open items
 ----------
@@ -547,17 +551,16 @@ Open items
   the skew of 0.505 ns is within 0.7 ns. The die of 4,386,000 um2 is over
   the specification's 3,470,000 um2, and utilization is 20.8% against 45%.
   The views are those of this layout.
-- The shift mode's constraints view gives ``scan_en`` a second budget
-  against ``ring_clk`` and two false paths through it between the clocks.
-  This leaves the crossings through ``scan_en`` without a bound, and
-  sign-off's constrained check failed on them. The project's constraints now
-  bound ``scan_en`` to the ring chain at 50 ns instead, and a view written
-  from them will carry that bound.
-- The stepping's views have not been made. They need the stepping's routed
-  database, which its own ECO flow writes.
-- The stepping's views are written with the base's mode constraints unless
-  its flow names its own. The stepping's limits ask for 60 ps of hold
-  uncertainty where the base has 40 ps.
+- The shift mode's constraints view of the third routed pass gives
+  ``scan_en`` a second budget against ``ring_clk`` and two false paths
+  through it between the clocks, which left those crossings without a
+  bound in sign-off's constrained check. The project's constraints now time
+  the paths between the clocks in the shift mode as synchronous at 50 ns,
+  and sign-off's constraint checks pass with them on this layout; a view
+  written from them carries that change.
+- The stepping's views have not been made, since no complete run of the
+  stepping ECO exists on the current base. The stepping's views read its
+  own limits, 60 ps of hold uncertainty and 0.75 ns of transition.
 - The models contain no derates and do contain the ``buf_4`` port driver's
   load-dependent delay, as described above. Models without the port
   drivers have not been written.
