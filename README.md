@@ -57,12 +57,14 @@ and power and IR drop on the SRAMs' Liberty power: those are estimates.
 
 ## RTL freeze
 
-The RTL is frozen as of the first routed pass, and the second routed pass
-called for no RTL change: its misses lie in repair, antennas and the clock
-tree, not in the logic. Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL is frozen as of the first routed pass (commit 885b080 for the
+figures below). One change followed, with its reason from the second
+routed pass's timing report: every stream input is now captured in a
+register at the port (design review row P4), which the bench and the
+four-state reset check cover. Later RTL changes need a reason from a
+report, a review or a failing test.
 
-Routed, the standard cells take 335,897 um2 (57,066 cells, of them 21,379
+In the second routed pass the standard cells took 335,897 um2 (57,066 cells, of them 21,379
 taps and 8,327 antenna diodes, fill excluded). At 45% utilization by the
 plan's definition, with the 2,601,589 um2 of the ten SRAMs, this gives a
 core of 3,348,027 um2, which at an aspect of 1.3 is 2,086.2 x 1,604.8 um,
@@ -72,6 +74,37 @@ least 150 um of gaps, so the block is built on the outline sized by the
 aspect above, and utilization stands as a miss in `signoff/pending`.
 Outlines from the die-area goal up to 3.95 mm2, in four arrangements of
 the macros, all overflowed in global route (run: outline study).
+
+## Stepping revision
+
+The stepping `drv_eco` is `flow/eco.tcl` (`make eco`) applied to the base's
+routed database, with 60 ps of hold uncertainty and a 0.75 ns transition
+cap, and signed off by `signoff/drv_eco.toml` against the base with the
+clock tree, pins, ports, macros, outline and met5 frozen. It is not yet
+delivered: its first trial changed 2.31% of the instances and met setup
+and hold, but failed slew and antennas, and its second trial, on the third
+pass's base, was stopped in detailed routing (run: stepping ECO trials).
+The figures of the first trial, on the second routed pass's base:
+
+| Figure | Base at the stepping's limits | Stepping |
+|---|---|---|
+| Setup WNS / TNS, func, ss | -0.028 / -0.033 ns | +0.016 / 0 ns |
+| Setup WNS / TNS, shift, ss | +4.563 / 0 ns | +4.839 / 0 ns |
+| Hold WNS at ss, 40 / 60 ps | 0.151 / 0.131 ns | 0.269 / 0.249 ns |
+| Hold WNS at ff, 40 / 60 ps | 0.013 / -0.007 ns | 0.052 / 0.032 ns |
+| Largest transition at ss | 3.198 ns | 3.767 ns |
+| Nets over 0.75 ns | 275 | 92 |
+| Cells added / resized / moved | | 213 / 397 / 213 (2.31% of 35,697) |
+| Hold-fix cells, share of cell area | 0.02% | 0.03% |
+
+## Release
+
+Release 1.0 has not been made. Neither revision signs off, and
+`signoff run --release` was not run on either configuration, since its
+bars allow nothing open. The figures above come from the commits named in
+their run records, the third routed pass's from this repository's state
+before the flow changes for the next full run (SRAM input buffers dropped,
+unrepaired slew drivers upsized).
 
 ## Using the repository
 
