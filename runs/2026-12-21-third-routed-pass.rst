@@ -76,7 +76,8 @@ the diodes now go in unlegalised in a session of their own::
 Sign-off
 --------
 
-``make signoff`` (eight threads, 27 minutes, DRC 1,644 s of it) gave::
+``make signoff`` (eight threads, 27 minutes, DRC 1,644 s of it; commit
+9c3e65c's constraints) gave::
 
     SIGNOFF FAIL drv (not signed off): 24 passed; failed: electrical, constrained, record; open: antenna, slack, goals
 
@@ -159,6 +160,15 @@ reached 3.313 ns, each clock gate moved to the band of most of its
 registers reached 3.644 ns. Each extra ``clkbuf_16`` stage costs more than
 the wire it shortens, and a gate away from the trunk lengthens the trunk,
 so none was kept.
+
+A second whole sign-off of the same layout with the final shift-mode
+constraints (commit 1523e77, recorded in ``runs/signoff.csv``) gave::
+
+    SIGNOFF OPEN drv (not signed off): 25 passed; open: antenna, slack, electrical, goals
+
+with the 50 ns bound of the first fix replaced: the specification limits
+every max delay to 12 ns, so the shift mode now times the paths between the
+two clocks as synchronous.
 
 Not done
 --------

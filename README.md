@@ -101,10 +101,10 @@ The figures of the first trial, on the second routed pass's base:
 
 Release 1.0 has not been made. Neither revision signs off, and
 `signoff run --release` was not run on either configuration, since its
-bars allow nothing open. The figures above come from the commits named in
-their run records, the third routed pass's from this repository's state
-before the flow changes for the next full run (SRAM input buffers dropped,
-unrepaired slew drivers upsized).
+bars allow nothing open. The third routed pass's figures come from commit
+1523e77, the layout built by the flow as it stood then and signed off with
+its constraints; the flow changes after it (SRAM input buffers dropped,
+unrepaired slew drivers upsized) have been run only up to global route.
 
 ## Using the repository
 
