@@ -76,8 +76,8 @@ the diodes now go in unlegalised in a session of their own::
 Sign-off
 --------
 
-``make signoff`` (eight threads, 27 minutes, DRC 1,644 s of it; commit
-9c3e65c's constraints) gave::
+``make signoff`` (eight threads, 27 minutes, DRC 1,644 s of it; the
+constraints of commit 6d1bbb8) gave::
 
     SIGNOFF FAIL drv (not signed off): 24 passed; failed: electrical, constrained, record; open: antenna, slack, goals
 
