@@ -17,11 +17,13 @@ synthesis to the final database, the GDS and the hand-off views, runs the
 sign-off command on all of it in both modes and the project's own checks,
 then applies the stepping ECO to that database and signs the stepping
 revision off the same way. In the third routed pass (run: third routed
-pass) sign-off passed 24 checks, DRC and LVS among them. Open or failed are
-slew on two long data nets that repair leaves alone, setup by 0.085 ns on
-two endpoints, 19 nets with an antenna violation, and the die-area goal;
-the own checks miss the clock tree's insertion (3.497 ns) and transition
-and the utilization. Each miss stands in `signoff/pending` with its figure.
+pass) sign-off ended in SIGNOFF OPEN with 25 checks passed, DRC and LVS
+among them. Open are slew on two long data nets that repair leaves alone,
+setup by 0.085 ns on two endpoints, 19 nets with an antenna violation, and
+the die-area goal. The own checks miss the clock tree's insertion
+(3.497 ns) and transition and the utilization. Each miss stands in
+`signoff/pending` with its figure. The stepping revision has no complete
+run yet (see below).
 
 ## Targets and results
 
