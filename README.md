@@ -131,15 +131,20 @@ GDS and the hand-off views of the base revision (`build/handoff/drv/`: an
 abstract LEF whose supply pins are the met5 straps, Liberty models for each
 mode and corner, SPEF, SDC of both modes), then runs
 `signoff run signoff/drv.toml` with every check and `scripts/own_checks.sh`
-with the project's own checks on the final layout. From a clean checkout it
-takes about two hours on eight threads (the route stage 67 minutes,
-sign-off 28; run: second routed pass) and runs outside continuous
-integration. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
-which sign-off's `record` check compares with, after a change that moves
-the figures.
+with the project's own checks on the final layout. It then runs the
+stepping ECO (`make eco`) on that layout, builds the stepping's views in
+`build/handoff/drv_eco/`, and runs `signoff run signoff/drv_eco.toml` and
+the stepping's own checks. From a clean checkout the base takes about two
+hours on eight threads (detailed route about 50 minutes on four threads,
+the antenna round 12 minutes, sign-off 27; run: third routed pass), and
+the stepping about another hour and a half (its detailed route did not
+finish within 47 minutes in its last trial; run: stepping ECO trials). It
+runs outside continuous integration. `make signoff SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`, which sign-off's `record` check compares with,
+after a change that moves the figures.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place`,
-`stitch`, `cts`, `groute`, `route`, `final` and `gds` for single flow stages
+`stitch`, `cts`, `groute`, `droute`, `route`, `eco`, `final` and `gds` for single flow stages
 (each reruns only when the content of its inputs changes), `make handoff`
 for the views of both revisions, the base `drv` and the stepping `drv_eco`
 (`handoff-drv` and `handoff-drv_eco` for one; the stepping's needs its ECO
