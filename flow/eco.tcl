@@ -1,9 +1,30 @@
 source flow/common.tcl
+source flow/net_names.tcl
 set_thread_count $thread_count
 
-set eco_build build/eco
-set base_signoff build/signoff/drv
-set max_transition 0.75
+# revisions
+# the base's last repairs run on its own routed database, and the
+# stepping's on the base's final database with its stricter limits
+set revision $::env(ECO_REVISION)
+switch $revision {
+    drv {
+        set eco_input $build/route.odb
+        set eco_build $build/close
+        set eco_output $build/close.odb
+        set stepping base
+        set max_transition 1.5
+    }
+    drv_eco {
+        set eco_input $build/6_final.odb
+        set eco_build build/eco
+        set eco_output build/eco/route.odb
+        set stepping extended
+        set max_transition 0.75
+    }
+    default {
+        error "eco: unknown revision $revision"
+    }
+}
 file mkdir $eco_build
 
 proc report_transitions {{listed 0}} {
@@ -50,18 +71,6 @@ proc report_hold {} {
         [sta::total_negative_slack -corner fast -min]]
 }
 
-proc antenna_nets {report} {
-    set nets [dict create]
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} {
-            dict set nets $name 1
-        }
-    }
-    close $channel
-    return $nets
-}
-
 # base cells that the repairs left alone are locked, so only new and resized
 # cells are legalised, into the free sites beside their nets
 proc place_changed_cells {} {
@@ -84,10 +93,12 @@ proc place_changed_cells {} {
     }
 }
 
-# base database
+# routed database
 read_cell_views
-read_db $build/6_final.odb
+read_db $eco_input
 set block [ord::get_db_block]
+# as in the extraction
+puts "eco: [rename_nets_apart_from_instances] nets renamed apart from their driving instances"
 
 # incremental global route
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
@@ -98,28 +109,15 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 
 # parasitics
-# the base sign-off's extraction of this same database times every net that
-# the ECO leaves alone, so the repairs start from sign-off's own figures. A
-# sign-off run of another database would mislead them, so its record of the
-# database must match.
-set channel [open $base_signoff/report.json]
-set signoff_report [read $channel]
-close $channel
-set base_hash [lindex [exec sha256sum $build/6_final.odb] 0]
-if {![regexp {"build/flow/6_final.odb": "([0-9a-f]{64})"} $signoff_report -> signed_hash]} {
-    error "eco: $base_signoff/report.json names no build/flow/6_final.odb"
-}
-if {$signed_hash ne $base_hash} {
-    error "eco: $base_signoff was run on another build/flow/6_final.odb"
-}
-# the resizer estimates each net that it changes from placement, and the
-# extraction stands for every other net. An estimate from global routes
-# fails on the routed guides (RSZ-0074).
+# the input's own extraction, with sign-off's rules at each corner, times
+# every net that the repairs leave alone. The resizer estimates each net
+# that it changes from placement; an estimate from global routes fails on
+# the routed guides (RSZ-0074).
 source $platform/setRC.tcl
 estimate_parasitics -placement
 foreach corner {slow fast} name {ss_100C_1v60 ff_n40C_1v95} {
     utl::teeStringBegin
-    set failed [catch {read_spef -corner $corner $base_signoff/parasitics/$name.spef} message]
+    set failed [catch {read_spef -corner $corner $eco_build/$name.spef} message]
     set log [utl::teeStringEnd]
     if {$failed} {
         error "eco: $message"
@@ -132,9 +130,9 @@ foreach corner {slow fast} name {ss_100C_1v60 ff_n40C_1v95} {
 # the port budgets count from the layout's mean clock arrival, so the
 # constraints follow the parasitics
 set ::clock_tree_built 1
-set ::drv_stepping extended
+set ::drv_stepping $stepping
 read_constraints
-puts "eco: base timed on $base_signoff/parasitics"
+puts "eco: $revision, $eco_input timed on its extraction"
 report_timing_summary
 report_hold
 report_transitions
@@ -191,53 +189,27 @@ puts "eco: [dict size $frozen_nets] nets and [dict size $frozen_insts] cells hel
 # a margin of 10% covers the difference between the estimate of a new wire
 # and its extraction
 repair_design -slew_margin 10
-set slow_nets [report_transitions 30]
+report_transitions 30
 
 # long wires
 # the resizer leaves some extracted wires over the limit where its own
 # estimate of the same wire is under it, so their drivers take the strongest
-# cell of their kind
-set upsized 0
-foreach name $slow_nets {
-    set net [sta::sta_to_db_net [get_nets $name]]
-    if {$net eq "NULL"} {
-        error "eco: no net $name"
-    }
-    if {[$net isDoNotTouch]} {
-        continue
-    }
-    set driver NULL
+# cell of their kind. Drivers on held nets keep their size.
+set driver_holds {}
+foreach net [dict keys $frozen_nets] {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend driver_holds $inst
         }
-    }
-    if {$driver eq "NULL" || [$driver isDoNotTouch]} {
-        continue
-    }
-    set held 0
-    foreach iterm [$driver getITerms] {
-        if {[$iterm getNet] ne "NULL" && [dict exists $frozen_nets [$iterm getNet]]} {
-            set held 1
-        }
-    }
-    if {$held || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$driver getMaster] getName] -> kind size]} {
-        continue
-    }
-    set strongest ""
-    foreach cell [get_lib_cells -quiet */${kind}_*] {
-        if {[regexp "^${kind}_(\\d+)\$" [get_name $cell] -> drive] && $drive > $size} {
-            set size $drive
-            set strongest [get_name $cell]
-        }
-    }
-    if {$strongest ne ""} {
-        replace_cell [get_cells [$driver getName]] $strongest
-        incr upsized
     }
 }
-puts "eco: $upsized drivers of long wires upsized"
-set slow_nets [report_transitions 30]
+puts "eco: [upsize_slew_violators] drivers of long wires upsized"
+foreach inst $driver_holds {
+    $inst setDoNotTouch 0
+}
+report_transitions 30
 
 # the stronger drivers load their own inputs more
 repair_design -slew_margin 10
@@ -256,18 +228,11 @@ report_hold
 report_transitions 30
 
 # placement
+# No repair follows the legalisation. A second round once served no net
+# (stepping ECO, second trial), and on a routed base it stopped on a moved
+# cell, whose guides are stale until the incremental route ends (RSZ-0074).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 place_changed_cells
-
-# legalisation moves some new cells away from where the resizer put them,
-# so their nets are repaired once more and the cells placed again
-report_transitions 30
-repair_design -slew_margin 10
-repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
-place_changed_cells
-report_timing_summary
-report_hold
-report_transitions 30
 
 foreach net [dict keys $frozen_nets] {
     $net setDoNotTouch 0
@@ -364,43 +329,76 @@ if {$unrouted > 0} {
 }
 
 # detailed route
-# new cells sit in sites that fill held under the routed wires, so the
-# router also moves some neighbouring wires
-detailed_route -output_drc $eco_build/route_drc.rpt -verbose 1
+# New cells sit in sites that fill held under the routed wires, so the
+# router also moves some neighbouring wires. In the stepping's second trial
+# it kept 2 violations from its 45th to its 60th iteration, 47 minutes in,
+# so it stops at 30; the nets still in violation then lose their wires and
+# are routed again from their guides.
+proc route_changes {name} {
+    global eco_build
+    set report $eco_build/${name}_drc.rpt
+    detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+    for {set retry 1} {$retry <= 2} {incr retry} {
+        set nets [dict create]
+        set violations 0
+        set channel [open $report]
+        foreach line [split [read $channel] "\n"] {
+            if {[string match "violation type:*" $line]} {
+                incr violations
+            }
+            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                foreach source $sources {
+                    if {[regexp {^net:(.+)$} $source -> net_name]} {
+                        dict set nets $net_name 1
+                    }
+                }
+            }
+        }
+        close $channel
+        puts "eco: $name route, $violations violations on [dict size $nets] nets"
+        if {$violations == 0} {
+            return
+        }
+        if {[dict size $nets] == 0} {
+            error "eco: $violations violations in $report name no net"
+        }
+        foreach net_name [dict keys $nets] {
+            set net [[ord::get_db_block] findNet $net_name]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                error "eco: violation on $net_name, which is not a signal net"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+    }
+    puts "eco: $name route ends with violations, see $report"
+}
+
+route_changes route
 # kept for a look at the route while the antenna round runs
 write_db $eco_build/route_first.odb
 
 # antennas
-# only a changed net can have a new violation, and the base's own stand in
-# its sign-off
-set changed_names [dict create]
-foreach net [dict keys $changed_nets] {
-    dict set changed_names [$net getName] 1
-}
-
-# the loop has a bound of its own, since in a trial without one it kept
-# checking and never repaired, for a reason not found
-set antenna_rounds 1
-for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
+# every net in violation is repaired, the input's own too, since sign-off
+# checks the whole layout. Up to two rounds on the routed wires: on the
+# third routed pass one round took 19 nets to 1.
+set antenna_rounds 2
+for {set round 1} {1} {incr round} {
     utl::redirectStringBegin
     set violations [check_antennas -report_file $eco_build/antennas_$round.rpt]
     utl::redirectStringEnd
-    set changed_violations {}
-    if {$violations > 0} {
-        foreach name [dict keys [antenna_nets $eco_build/antennas_$round.rpt]] {
-            if {[dict exists $changed_names $name]} {
-                lappend changed_violations $name
-            }
-        }
-    }
-    puts "eco: antenna check $round, $violations nets in violation, [llength $changed_violations] of them changed"
-    if {[llength $changed_violations] == 0 || $round > $antenna_rounds} {
+    puts "eco: antenna check $round, $violations nets in violation"
+    if {$violations == 0 || $round > $antenna_rounds} {
         break
     }
-    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+    # on routed wires the router takes one iteration at a time (GRT-0121)
+    repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
     check_placement
     connect_supplies
-    detailed_route -output_drc $eco_build/route_drc.rpt -verbose 1
+    route_changes antenna_$round
 }
 
 # fill
@@ -408,4 +406,4 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 check_placement
 connect_supplies
 
-write_db $eco_build/route.odb
+write_db $eco_output

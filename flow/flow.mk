@@ -32,8 +32,10 @@ FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl flow
 FLOW_INPUTS_droute := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/droute.tcl $(FLOW_SDC)
 FLOW_INPUTS_route := $(FLOW_BUILD)/droute.odb flow/common.tcl flow/route.tcl $(FLOW_SDC)
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
+FLOW_INPUTS_close := $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/close/ss_100C_1v60.spef $(FLOW_BUILD)/close/ff_n40C_1v95.spef \
+    $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/eco.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route route-image check-floorplan check-clock flow-force
+.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route close route-image check-floorplan check-clock flow-force
 
 # a stamp changes only when the content of an input does, so that a stage
 # reruns on a changed input and not on a touched one. A stage of another
@@ -43,7 +45,7 @@ $(or $(2),$(FLOW_BUILD))/stamps/$(1).md5: $(or $(3),$(FLOW_INPUTS_$(1))) flow-fo
 	@mkdir -p $$(@D)
 	@md5sum $(or $(3),$(FLOW_INPUTS_$(1))) | cmp -s - $$@ || md5sum $(or $(3),$(FLOW_INPUTS_$(1))) > $$@
 endef
-$(foreach stage,views synth floorplan pdn tap scan place stitch cts groute droute route image,$(eval $(call flow_stamp,$(stage))))
+$(foreach stage,views synth floorplan pdn tap scan place stitch cts groute droute route image close,$(eval $(call flow_stamp,$(stage))))
 
 flow-force:
 
@@ -81,6 +83,32 @@ cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 droute: $(FLOW_BUILD)/droute.odb
 route: $(FLOW_BUILD)/route.odb
+close: $(FLOW_BUILD)/close.odb
+
+# extraction of a routed database with the kit's rules of one RC corner:
+# arguments database, SPEF, corner (max, min or nom)
+FLOW_RCX_RULES_max := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+FLOW_RCX_RULES_min := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+FLOW_RCX_RULES_nom := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+FLOW_KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+define flow_extract
+$(call flow_stamp,$(basename $(notdir $(2))),$(patsubst %/,%,$(dir $(2))),$(1) flow/common.tcl flow/net_names.tcl flow/extract.tcl $(FLOW_RCX_RULES_$(3)) $(FLOW_KIT_TECH_LEF))
+$(2): $(dir $(2))stamps/$(basename $(notdir $(2))).md5
+	@mkdir -p $(dir $(2))log
+	/usr/bin/time -f "extract $(2): %e s" env EXTRACT_DB=$(1) EXTRACT_RULES=$(FLOW_RCX_RULES_$(3)) EXTRACT_SPEF=$$@ \
+	    $(FLOW_OPENROAD) flow/extract.tcl > $(dir $(2))log/$(basename $(notdir $(2))).log 2>&1 \
+	    || { rm -f $$@; tail -30 $(dir $(2))log/$(basename $(notdir $(2))).log; exit 1; }
+endef
+# the slow corner is timed with the maximum RC and the fast with the minimum
+$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/close/ss_100C_1v60.spef,max))
+$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/close/ff_n40C_1v95.spef,min))
+
+# the last repairs of the base, on its routed wires
+$(FLOW_BUILD)/close.odb: $(FLOW_BUILD)/stamps/close.md5
+	@mkdir -p $(FLOW_BUILD)/log
+	/usr/bin/time -f "close: %e s" env ECO_REVISION=drv $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/log/close.log 2>&1 \
+	    || { rm -f $@; tail -30 $(FLOW_BUILD)/log/close.log; exit 1; }
+	@grep -h "^eco:\|^timing:\|^hold:\|^transition:" $(FLOW_BUILD)/log/close.log
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.md5
 	$(FLOW_OPENROAD) flow/image.tcl > $(FLOW_BUILD)/log/image.log 2>&1 || { tail -30 $(FLOW_BUILD)/log/image.log; exit 1; }

@@ -10,6 +10,7 @@ HANDOFF_CORNER_LIB_fast := $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.li
 HANDOFF_SRAM_LIBS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(sram).lib)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
+HANDOFF_RC_CORNERS := max min nom
 
 HANDOFF_LEFS := $(HANDOFF_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(HANDOFF_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
     $(foreach sram,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(sram).lef)
@@ -20,7 +21,7 @@ HANDOFF_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.
 # the stepping's routed database comes from flow/eco.mk, which sets
 # ECO_ROUTE to it; without that file only the base revision is built
 HANDOFF_REVISIONS := drv $(if $(ECO_ROUTE),drv_eco)
-HANDOFF_ROUTE_drv := $(FLOW_BUILD)/route.odb
+HANDOFF_ROUTE_drv := $(FLOW_BUILD)/close.odb
 HANDOFF_ROUTE_drv_eco := $(ECO_ROUTE)
 HANDOFF_BUILD_drv := $(FLOW_BUILD)
 HANDOFF_BUILD_drv_eco := build/eco
@@ -36,11 +37,10 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),\
 
 # stage inputs, by content
 define handoff_inputs
-HANDOFF_INPUTS_$(1)_final := $(HANDOFF_ROUTE_$(1)) flow/common.tcl flow/final.tcl $(FLOW_SDC)
-HANDOFF_INPUTS_$(1)_parasitics := $(HANDOFF_BUILD_$(1))/6_final.odb flow/common.tcl flow/final.tcl $(FLOW_SDC) \
-    $(HANDOFF_PLATFORM)/rcx_patterns.rules $(HANDOFF_CORNER_LIB_slow) $(HANDOFF_CORNER_LIB_fast) $(HANDOFF_SRAM_LIBS)
+HANDOFF_INPUTS_$(1)_final := $(HANDOFF_ROUTE_$(1)) flow/common.tcl flow/net_names.tcl flow/final.tcl $(FLOW_SDC)
 HANDOFF_INPUTS_$(1)_abstract := $(HANDOFF_BUILD_$(1))/6_final.odb flow/common.tcl flow/final.tcl
-HANDOFF_VIEW_INPUTS_$(1) := $(HANDOFF_BUILD_$(1))/6_final.odb $(HANDOFF)/$(1)/drv_top.spef flow/common.tcl flow/final.tcl \
+HANDOFF_VIEW_INPUTS_$(1) := $(HANDOFF_BUILD_$(1))/6_final.odb $(HANDOFF)/$(1)/drv_top_max.spef $(HANDOFF)/$(1)/drv_top_min.spef \
+    flow/common.tcl flow/final.tcl \
     $(FLOW_SDC) $(FLOW_MODE_SDC) $(HANDOFF_SDC_$(1)_func) $(HANDOFF_SDC_$(1)_shift) $(HANDOFF_SRAM_LIBS)
 HANDOFF_INPUTS_$(1)_model_func_slow := $$(HANDOFF_VIEW_INPUTS_$(1)) $(HANDOFF_CORNER_LIB_slow)
 HANDOFF_INPUTS_$(1)_model_func_fast := $$(HANDOFF_VIEW_INPUTS_$(1)) $(HANDOFF_CORNER_LIB_fast)
@@ -52,7 +52,7 @@ HANDOFF_INPUTS_$(1)_gds := $(HANDOFF_BUILD_$(1))/6_final.def flow/gds.py $(HANDO
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_inputs,$(revision))))
 
-HANDOFF_STAGES := final parasitics abstract model_func_slow model_func_fast model_shift_slow model_shift_fast \
+HANDOFF_STAGES := final abstract model_func_slow model_func_fast model_shift_slow model_shift_fast \
     sdc_func sdc_shift gds
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach stage,$(HANDOFF_STAGES),\
     $(eval $(call flow_stamp,$(stage),$(HANDOFF_BUILD_$(revision)),$(HANDOFF_INPUTS_$(revision)_$(stage))))))
@@ -96,7 +96,8 @@ $(eval $(call handoff_view,$(1),sdc_$(2),$(HANDOFF)/$(1)/drv_$(2).sdc,FINAL_VIEW
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(1),model_$(2)_$(corner),$(HANDOFF)/$(1)/drv_top_$(2)_$(corner).lib,FINAL_VIEW=model FINAL_MODE=$(2) FINAL_CORNER=$(corner) FINAL_SDC=$(HANDOFF_SDC_$(1)_$(2)))))
 endef
 define handoff_views
-$(eval $(call handoff_view,$(1),parasitics,$(HANDOFF)/$(1)/drv_top.spef,FINAL_VIEW=parasitics))
+$(foreach rc,$(HANDOFF_RC_CORNERS),$(eval $(call flow_extract,$(HANDOFF_BUILD_$(1))/6_final.odb,$(HANDOFF)/$(1)/drv_top_$(rc).spef,$(rc))))
+$(eval HANDOFF_VIEWS_$(1) += $(foreach rc,$(HANDOFF_RC_CORNERS),$(HANDOFF)/$(1)/drv_top_$(rc).spef))
 $(eval $(call handoff_view,$(1),abstract,$(HANDOFF)/$(1)/drv_top.lef,FINAL_VIEW=abstract))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_models,$(1),$(mode))))
 endef
