@@ -666,6 +666,11 @@ the second routed pass on 8 threads, 2 for the final database and views
      - ``flow/route.tcl``
      - ``build/flow/route.odb``
      - 27 min in the second routed pass
+   * - extraction, last repairs, antenna rounds, fill
+     - ``flow/extract.tcl``, ``flow/eco.tcl`` (step ``close``)
+     - ``build/flow/close.odb``
+     - 30 min on 4 threads on the third routed pass's route (run: close
+       stage trials)
    * - final database and views
      - ``flow/final.tcl``, ``flow/gds.py``
      - ``build/flow/6_final.odb``, ``6_final.gds``, ``build/handoff/drv/``
@@ -688,9 +693,31 @@ again, repairs slew, setup and hold on those wires and routes it again.
 Detailed routing uses met1 to met4; one more antenna round on the routed
 wires follows if violations remain, with one iteration as the router
 expects on routed wires, and only one round, since each routes the whole
-block again; the rows are then filled. The final stage renames
-the nets that share a name with their driving instance, since a SPEF
-reader takes their nodes for pins of that instance.
+block again; the rows are then filled.
+
+The close stage times the routed block on its own extraction. The
+extraction uses the kit's rules for the maximum RC at ss_100C_1v60 and the
+minimum RC at ff_n40C_1v95, with the cut resistances of the kit's nominal
+technology LEF, which are the parasitics that sign-off extracts. On the
+third routed pass's route it reproduced sign-off's setup (-0.085 ns, TNS
+-0.16 ns) and hold (+0.047 ns) to the picosecond. The stage then runs the
+ECO script of the stepping revision at the base's limits: slew with a 10%
+margin, the drivers that repair leaves over the limit upsized to the
+strongest cell of their kind, setup with 0.02 ns and hold with 0.02 ns of
+margin. The clock trees and the port nets are held. Cells that the repair
+leaves alone are locked while the changed ones are legalised, and only the
+changed nets are routed again. The router stops at its 30th iteration, and
+the nets still in violation then lose their wires and are routed again.
+Up to two antenna rounds on the routed wires follow, then fill. On the
+third routed pass's route the stage resized 3 cells (both ``nand2_1``
+drivers of the long SRAM data nets to ``nand2_8``), which took setup to
++0.174 ns and hold to +0.046 ns on a new extraction with no slew or
+capacitance violation, and one antenna round took the 19 nets to 1 (run:
+close stage trials).
+
+The final stage renames the nets that share a name with their driving
+instance, since a SPEF reader takes their nodes for pins of that instance.
+The extraction and the close stage rename them the same way.
 
 Ports are buffered in the stitching stage, once the scan chains reach their
 ports, with ``buf_4``, the driving cell that the constraints give the

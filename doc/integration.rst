@@ -54,10 +54,9 @@ Each clock enters at its port and reaches the registers and SRAM clock pins
 through the block's own tree. The top level balances its tree against the
 insertion below, taken from the port to the block's registers. The timing
 models give the earliest and latest insertion of a rising edge at each
-corner. They are computed on the flow's nominal extraction without derates,
-with the specification's port driver (``sky130_fd_sc_hd__buf_4``) at the
-clock port. The project's clock check reads sign-off's slow-corner
-extraction with the constraints' derates.
+corner. They are computed on the extraction of that corner's RC without
+derates and without a driver at the clock port. The project's clock check
+reads sign-off's slow-corner extraction with the constraints' derates.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +420,12 @@ have the same names, with ``build/eco`` for ``build/flow`` and
        its clock, clock-to-output delay and transition by load, the
        earliest and latest clock insertion, and the pin capacitances
    * - parasitics
-     - ``build/handoff/drv/drv_top.spef``
-     - every signal net, extracted on the one RC corner of the platform's
-       rules (``rcx_patterns.rules``, nominal), which serves both timing
-       corners
+     - ``build/handoff/drv/drv_top_max.spef``, ``drv_top_min.spef``,
+       ``drv_top_nom.spef``
+     - every signal net, extracted with the kit's OpenRCX rules for the
+       maximum, minimum and nominal RC corners and the cut resistances of
+       the kit's nominal technology LEF; the maximum serves ss_100C_1v60 and
+       the minimum ff_n40C_1v95, as in sign-off
    * - constraints
      - ``build/handoff/drv/drv_func.sdc``, ``drv_shift.sdc``
      - for each mode, the clocks, uncertainties, propagated clocks, case
@@ -451,12 +452,13 @@ derates of the constraints, without any derate and with late derates of 2.0
 (run: second routed pass). The top level must apply the derates to the
 models' arcs itself.
 
-The port drivers of the constraints do stay in place, so each arc contains
-the load-dependent delay of a ``buf_4`` driving the block's own port net.
-With ``buf_1`` at every input the earliest ``clk`` insertion of the slow
-model rose by 0.522 ns, and with ``buf_16`` it fell by 0.122 ns (run: second
-routed pass). A top level that times its own drivers into the
-models' pin capacitance counts that part twice.
+The models are written without the constraints' port drivers. With a
+driver in place, ``write_timing_model`` counted its delay into every arc:
+with ``buf_1`` at every input the earliest ``clk`` insertion of the slow
+model rose by 0.522 ns, and with ``buf_16`` in place of ``buf_4`` it fell by
+0.122 ns (run: second routed pass). The top level times its own drivers into
+the models' pin capacitances. Each model reads the extraction of its own RC
+corner.
 
 The constraints are written by ``write_sdc`` after the mode's constraints
 and the parasitics are read. The project's constraints source the sign-off
@@ -478,9 +480,9 @@ and hold slack at both corners as the project's constraints of that run
    * - final database
      - ``6_final.odb``, ``.def``, ``.v``, ``_pg.v``
      - 40 s
-   * - parasitics
-     - ``drv_top.spef``
-     - 55 s
+   * - parasitics, each RC corner
+     - ``drv_top_max.spef``, ``drv_top_min.spef``, ``drv_top_nom.spef``
+     - 25 s on 4 threads (run: close stage trials)
    * - abstract
      - ``drv_top.lef``
      - 11 s
@@ -561,17 +563,7 @@ Open items
 - The stepping's views have not been made, since no complete run of the
   stepping ECO exists on the current base. The stepping's views read its
   own limits, 60 ps of hold uncertainty and 0.75 ns of transition.
-- The models contain no derates and do contain the ``buf_4`` port driver's
-  load-dependent delay, as described above. Models without the port
-  drivers have not been written.
-- The SPEF and the models rest on the platform's nominal RC corner, while
-  sign-off extracts a maximum and a minimum RC corner of its own. On the
-  hand-off SPEF, setup at ss_100C_1v60 reads +0.163 ns at
-  ``u_stream_in/s_axis_tready`` in the functional mode, where sign-off found
-  -0.085 ns, so a top level timed on this SPEF does not see the setup miss.
-  Hold at ff_n40C_1v95 reads +0.028 ns in both modes, at the scan input of
-  ``u_sweep/u_plane/distance_y[6]``, where sign-off found +0.047 ns (run:
-  third routed pass).
+- The models contain no derates, as described above.
 - Timing, power and IR drop through the SRAMs are estimates from their
   typical-only views.
 - The lowest ``VDD`` met5 strap does not reach the die edge.
