@@ -194,7 +194,10 @@ report_transitions 30
 # long wires
 # the resizer leaves some extracted wires over the limit where its own
 # estimate of the same wire is under it, so their drivers take the strongest
-# cell of their kind. Drivers on held nets keep their size.
+# cell of their kind. Drivers on held nets keep their size. A stronger
+# driver loads its own input net more, which left an o21ai_0 at 1.24 ns
+# before a nand2_8 (stepping ECO on the close stage trial's base), so the
+# drivers of those nets get the same in a second round.
 set driver_holds {}
 foreach net [dict keys $frozen_nets] {
     foreach iterm [$net getITerms] {
@@ -205,15 +208,14 @@ foreach net [dict keys $frozen_nets] {
         }
     }
 }
-puts "eco: [upsize_slew_violators] drivers of long wires upsized"
+foreach round {1 2} {
+    puts "eco: [upsize_slew_violators] drivers of long wires upsized"
+    repair_design -slew_margin 10
+    report_transitions 30
+}
 foreach inst $driver_holds {
     $inst setDoNotTouch 0
 }
-report_transitions 30
-
-# the stronger drivers load their own inputs more
-repair_design -slew_margin 10
-report_transitions 30
 
 # setup
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_gate_cloning
