@@ -361,14 +361,22 @@ proc route_changes {name} {
         if {$violations == 0} {
             return
         }
-        if {[dict size $nets] == 0} {
-            error "eco: $violations violations in $report name no net"
-        }
+        # a short with a supply or a macro names the signal net too, and
+        # only signal nets are routed again
+        set signal_nets {}
         foreach net_name [dict keys $nets] {
             set net [[ord::get_db_block] findNet $net_name]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                error "eco: violation on $net_name, which is not a signal net"
+            if {$net eq "NULL"} {
+                error "eco: no net $net_name from $report"
             }
+            if {![$net isSpecial]} {
+                lappend signal_nets $net
+            }
+        }
+        if {[llength $signal_nets] == 0} {
+            error "eco: $violations violations in $report name no signal net"
+        }
+        foreach net $signal_nets {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire

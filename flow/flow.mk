@@ -113,8 +113,8 @@ $(FLOW_BUILD)/close.odb: $(FLOW_BUILD)/stamps/close.md5
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.md5
 	$(FLOW_OPENROAD) flow/image.tcl > $(FLOW_BUILD)/log/image.log 2>&1 || { tail -30 $(FLOW_BUILD)/log/image.log; exit 1; }
 
-route-image: $(FLOW_BUILD)/route.odb
-	env IMAGE_STAGE=route $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_BUILD)/log/route_image.log 2>&1 \
+route-image: $(FLOW_BUILD)/close.odb
+	env IMAGE_STAGE=close $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_BUILD)/log/route_image.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/log/route_image.log; exit 1; }
 
 check-floorplan: $(FLOW_BUILD)/stitch.odb

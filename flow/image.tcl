@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-# IMAGE_STAGE names the database: place (default) or route
+# IMAGE_STAGE names the database: place (default), route or close
 set stage place
 if {[info exists ::env(IMAGE_STAGE)]} {
     set stage $::env(IMAGE_STAGE)
