@@ -144,12 +144,13 @@ renews `runs/signoff.csv`, which sign-off's `record` check compares with,
 after a change that moves the figures.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place`,
-`stitch`, `cts`, `groute`, `droute`, `route`, `eco`, `final` and `gds` for single flow stages
+`stitch`, `cts`, `groute`, `droute`, `route`, `close`, `eco`, `final` and `gds` for single flow stages
 (each reruns only when the content of its inputs changes), `make handoff`
 for the views of both revisions, the base `drv` and the stepping `drv_eco`
 (`handoff-drv` and `handoff-drv_eco` for one; the stepping's needs its ECO
 flow in `flow/eco.mk`), `FINAL_REVISION=drv_eco` with `final` or `gds` for
 the stepping's final database or GDS,
+`make route-image` for a picture of the closed layout,
 `make check-clock` for the clock insertion, skew and transition of the tree,
 `make cases` to regenerate the test cases from the model, `make coverage`,
 and `make reset-xcheck` for the four-state reset simulation in Icarus. Build
