@@ -93,6 +93,87 @@ proc place_changed_cells {} {
     }
 }
 
+# diodes at the pins
+# repair_antennas passes over a net that already carries a diode
+# (GRT-0243), and such nets kept the close stage's last violations, so each
+# pin that the check still lists gets a diode in the nearest free site, and
+# its net is routed again. Held nets keep their cells and wires.
+proc insert_pin_diodes {report held_nets} {
+    set block [ord::get_db_block]
+    set pins [dict create]
+    set net_name ""
+    set pin_name ""
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+            continue
+        }
+        if {[string match "*(VIOLATED)*" $line]} {
+            if {$net_name eq "" || $pin_name eq ""} {
+                error "eco: a violation without its net and pin in $report"
+            }
+            dict set pins $pin_name 1
+        }
+    }
+    close $channel
+
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set diodes {}
+    set nets [dict create]
+    set index 0
+    foreach pin_name [dict keys $pins] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+        }
+        if {$iterm eq "NULL"} {
+            error "eco: no pin $pin_name from $report"
+        }
+        set net [$iterm getNet]
+        if {[dict exists $held_nets $net]} {
+            puts "eco: [$net getName] is held, no diode at $pin_name"
+            continue
+        }
+        set gate [$iterm getInst]
+        while {[$block findInst antenna_pin_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block $master antenna_pin_$index]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation {*}[$gate getLocation]
+        $diode setPlacementStatus PLACED
+        lappend diodes $diode
+        dict set nets $net 1
+        puts "eco: diode at $pin_name on [$net getName]"
+    }
+    if {[llength $diodes] == 0} {
+        return 0
+    }
+
+    # only the new diodes are legalised
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] && [lsearch -exact $diodes $inst] < 0} {
+            lappend statuses $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
+    foreach net [dict keys $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [llength $diodes]
+}
+
 # routed database
 read_cell_views
 read_db $eco_input
@@ -409,6 +490,23 @@ for {set round 1} {1} {incr round} {
     check_placement
     connect_supplies
     route_changes antenna_$round
+}
+
+# the stepping adds no diode to a held net
+if {$violations > 0} {
+    set held_nets [expr {$revision eq "drv_eco" ? $frozen_nets : [dict create]}]
+    global_route -start_incremental -allow_congestion
+    set diodes [insert_pin_diodes $eco_build/antennas_$round.rpt $held_nets]
+    check_placement
+    connect_supplies
+    global_route -end_incremental -allow_congestion
+    if {$diodes > 0} {
+        route_changes antenna_pins
+    }
+    utl::redirectStringBegin
+    set violations [check_antennas -report_file $eco_build/antennas_pins.rpt]
+    utl::redirectStringEnd
+    puts "eco: $diodes diodes at pins, $violations nets in violation"
 }
 
 # fill

@@ -180,6 +180,144 @@ switch $view {
         write_verilog -include_pwr_gnd $final_build/6_final_pg.v
         puts "final: $revision database and netlists in $final_build"
     }
+    abstract {
+        read_db $final_build/6_final.odb
+        set block [ord::get_db_block]
+        set lef_path $handoff/drv_top.lef
+        write_abstract_lef -bloat_occupied_layers $lef_path
+
+        # supply pins
+        # the writer blocks met5 over the whole block, which would stop the
+        # top's met5 grid at its edge, so the supply pins are written again
+        # from the met5 straps and met5 leaves the obstruction
+        set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+        set supply_pins ""
+        foreach {net use} {VDD POWER VSS GROUND} {
+            set straps [supply_straps $net]
+            if {[llength $straps] == 0} {
+                error "final: $net has no met5 straps"
+            }
+            append supply_pins "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n"
+            foreach strap $straps {
+                append supply_pins "    PORT\n      LAYER met5 ;\n"
+                append supply_pins [format "        RECT  %.3f %.3f %.3f %.3f ;\n" {*}$strap]
+                append supply_pins "    END\n"
+            }
+            append supply_pins "  END $net\n"
+            set strap_count($net) [llength $straps]
+
+            # strap positions
+            set centres {}
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                if {$x0 == 0 && abs($x1 - $die_width) < 0.001} {
+                    lappend centres [expr {($y0 + $y1) / 2}]
+                } else {
+                    puts [format "final: %s met5 piece from %.2f to %.2f um at y %.2f um does not span the die" \
+                        $net $x0 $x1 [expr {($y0 + $y1) / 2}]]
+                }
+            }
+            set pitches {}
+            foreach lower [lrange $centres 0 end-1] upper [lrange $centres 1 end] {
+                lappend pitches [format %.2f [expr {$upper - $lower}]]
+            }
+            puts [format "final: %s %d met5 straps, %d across the die, centres %.2f to %.2f um, pitch %s um" \
+                $net [llength $straps] [llength $centres] [lindex $centres 0] [lindex $centres end] \
+                [join [lsort -unique $pitches] ,]]
+        }
+
+        # pins and obstruction in the file
+        set lines {}
+        set skip ""
+        set in_obstruction 0
+        set dropped 0
+        foreach line [split [text_of $lef_path] "\n"] {
+            if {$skip ne ""} {
+                if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $skip} {
+                    set skip ""
+                }
+                continue
+            }
+            if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> skip]} {
+                continue
+            }
+            if {[regexp {^\s*OBS\s*$} $line]} {
+                lappend lines [string trimright $supply_pins "\n"]
+                set in_obstruction 1
+            } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+                set dropped [expr {$layer eq "met5"}]
+            } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+                set in_obstruction 0
+                set dropped 0
+            }
+            if {!$dropped} {
+                lappend lines $line
+            }
+        }
+        write_text $lef_path [join $lines "\n"]
+
+        # checks on the file as written
+        set pin ""
+        set in_obstruction 0
+        set obstructed {}
+        foreach line [split [text_of $lef_path] "\n"] {
+            if {$in_obstruction} {
+                if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+                    lappend obstructed $layer
+                } elseif {[regexp {^\s*END\s*$} $line]} {
+                    set in_obstruction 0
+                }
+            } elseif {[regexp {^\s*OBS\s*$} $line]} {
+                set in_obstruction 1
+            } elseif {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
+                set lef_use($pin) ""
+                set lef_ports($pin) 0
+                set lef_layers($pin) {}
+                set lef_rects($pin) 0
+            } elseif {$pin eq ""} {
+                continue
+            } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+                set pin ""
+            } elseif {[regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} {
+                set lef_use($pin) $use
+            } elseif {[regexp {^\s*PORT\s*$} $line]} {
+                incr lef_ports($pin)
+            } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+                lappend lef_layers($pin) $layer
+            } elseif {[regexp {^\s*RECT\s} $line]} {
+                incr lef_rects($pin)
+            }
+        }
+        set port_count 0
+        foreach bterm [$block getBTerms] {
+            if {![info exists lef_use([$bterm getName])]} {
+                error "final: port [$bterm getName] is missing from the abstract"
+            }
+            incr port_count
+        }
+        if {[array size lef_use] != $port_count} {
+            error "final: the abstract has [array size lef_use] pins for $port_count ports"
+        }
+        foreach {net use} {VDD POWER VSS GROUND} {
+            if {$lef_use($net) ne $use} {
+                error "final: $net is USE '$lef_use($net)' in the abstract, not $use"
+            }
+            set layers [lsort -unique $lef_layers($net)]
+            if {$layers ne "met5" || $lef_ports($net) != $strap_count($net) \
+                    || [llength $lef_layers($net)] != $strap_count($net) || $lef_rects($net) != $strap_count($net)} {
+                error "final: $net has $lef_ports($net) ports on [join $layers ,] for $strap_count($net) met5 straps"
+            }
+        }
+        foreach layer {met1 met2 met3 met4} {
+            if {$layer ni $obstructed} {
+                error "final: the abstract does not obstruct $layer"
+            }
+        }
+        if {"met5" in $obstructed} {
+            error "final: the abstract still obstructs met5"
+        }
+        puts "final: abstract with $port_count pins, VDD on $strap_count(VDD) and VSS on $strap_count(VSS) met5 straps, obstruction on [join $obstructed {, }]"
+    }
     model {
         # one corner per session, since with both corners loaded the fast
         # model takes its clock-to-output times from the slow corner
