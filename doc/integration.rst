@@ -70,42 +70,42 @@ reads sign-off's slow-corner extraction with the constraints' derates.
    * - ``clk``
      - timing model
      - ss_100C_1v60
-     - 2.717 ns
-     - 3.084 ns
-     - third routed pass
+     - 2.485 ns
+     - 3.047 ns
+     - fourth routed pass
    * - ``clk``
      - timing model
      - ff_n40C_1v95
-     - 1.009 ns
-     - 1.252 ns
-     - third routed pass
+     - 0.897 ns
+     - 1.106 ns
+     - fourth routed pass
    * - ``clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
-     - 2.992 ns
-     - 3.497 ns
-     - third routed pass
+     - 2.845 ns
+     - 3.437 ns
+     - fourth routed pass
    * - ``ring_clk``
      - timing model
      - ss_100C_1v60
-     - 1.010 ns
-     - 1.018 ns
-     - third routed pass
+     - 1.034 ns
+     - 1.043 ns
+     - fourth routed pass
    * - ``ring_clk``
      - timing model
      - ff_n40C_1v95
-     - 0.406 ns
-     - 0.411 ns
-     - third routed pass
+     - 0.399 ns
+     - 0.403 ns
+     - fourth routed pass
    * - ``ring_clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
-     - 1.181 ns
-     - 1.191 ns
-     - third routed pass
+     - 1.276 ns
+     - 1.285 ns
+     - fourth routed pass
 
 The port budgets count from the mean arrival of each clock at its registers.
-In sign-off it is the same in both modes (run: third routed pass).
+In sign-off it is the same in both modes (run: fourth routed pass).
 
 .. list-table::
    :header-rows: 1
@@ -115,17 +115,17 @@ In sign-off it is the same in both modes (run: third routed pass).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 3.070 ns
-     - 1.698 ns
-     - 1.120 ns
+     - 3.072 ns
+     - 1.699 ns
+     - 1.121 ns
    * - ``ring_clk``
-     - 1.131 ns
-     - 0.648 ns
-     - 0.438 ns
+     - 1.221 ns
+     - 0.698 ns
+     - 0.469 ns
 
-The clock pins load the top's clock net with 19.7 fF on ``clk`` and 10.6 fF
-on ``ring_clk`` in the slow models, and with 20.1 fF and 10.7 fF in the fast
-ones (run: third routed pass).
+The clock pins load the top's clock net with 20.6 fF on ``clk`` and 11.2 fF
+on ``ring_clk`` in the slow models, and with 19.5 fF and 10.9 fF in the fast
+ones (run: fourth routed pass).
 
 Port budgets
 ------------

@@ -195,6 +195,46 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - stepping ECO trials
 
+   * - close stage trial on the third pass's route (extracted)
+     - close stage
+     - 0.174
+     - 0
+     - 0.046
+     - -
+     - 0
+     - -
+     - close stage trials
+
+   * - fourth routed pass, global route after repair and balance
+     - global route
+     - 0.112
+     - 0
+     - 0.029
+     - 0
+     - -
+     - -
+     - fourth routed pass
+
+   * - fourth routed pass, close stage (extracted)
+     - close stage
+     - 0.209
+     - 0
+     - 0.028
+     - -
+     - 0
+     - -
+     - fourth routed pass
+
+   * - fourth routed pass, sign-off (extracted)
+     - sign-off
+     - 0.216
+     - 0
+     - 0.028
+     - -
+     - 0
+     - 308,124 without taps
+     - fourth routed pass
+
 Records
 -------
 
@@ -212,3 +252,5 @@ Records
    2026-12-21-outline-study
    2026-12-21-third-routed-pass
    2026-12-21-stepping-eco-trials
+   2026-12-21-close-stage-trials
+   2026-12-21-fourth-routed-pass

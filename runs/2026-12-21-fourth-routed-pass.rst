@@ -1,0 +1,155 @@
+Fourth routed pass
+==================
+
+The fourth run of every stage from synthesis to the final database, with
+the close stage after the route, then sign-off of the base and the
+stepping ECO on its final database with the stepping's views and sign-off,
+all from ``make signoff FLOW_THREADS=8`` (commit f002c1b). Against the
+third pass it drops the SRAM input buffers, upsizes the drivers that
+``repair_design`` leaves over the slew limit, and makes the last repairs on
+the routed block's own extraction (run: close stage trials). A first try
+of this pass was cut off in its close stage when its machine was replaced,
+and the run was made again from an empty build; every stage up to the
+route repeated its figures exactly, with 2,388,269 um of global route in
+both.
+
+Placement to route
+------------------
+
+Slacks in the flow's lines are its own, at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold::
+
+    place: 248 capture registers moved to their SRAM pins
+    timing: setup ss_100C_1v60 wns 1.197 tns 0.00, hold ff_n40C_1v95 wns -0.168 tns -0.51 ns
+    cts: 459 leaves, 87 taps, 42 band buffers, 213 delay cells
+    timing: setup ss_100C_1v60 wns 0.825 tns 0.00, hold ff_n40C_1v95 wns 0.049 tns 0.00 ns
+    Total          1080782        264576           24.48%             0 /  0 /  0
+    groute: 154 cells from repair
+    groute: 95 delay cells from the clock balance
+    timing: setup ss_100C_1v60 wns 0.112 tns 0.00, hold ff_n40C_1v95 wns 0.029 tns 0.00 ns
+
+The global-route stage put in 221 layer jumpers and 3,718 diodes (2,422,
+965 and 331 in its three iterations), against 6,564 diodes in the third
+pass. Detailed routing ended with no violation, and the route stage's
+antenna round took the antenna nets from 198 to 10 with 1,066 diodes. The
+route stage's own closing line (setup +2.383 ns, hold -0.157 ns) is on
+global-route estimates that no longer fit the wires, and is not used.
+
+Close stage
+-----------
+
+The close stage timed the route on its own maximum and minimum RC
+extraction::
+
+    eco: drv, build/flow/route.odb timed on its extraction
+    timing: setup ss_100C_1v60 wns 0.209 tns 0.00, hold ff_n40C_1v95 wns 0.028 tns 0.00 ns
+    transition: ss_100C_1v60 worst 1.241 ns at _1705_/Y, 0 nets over 1.50 ns
+
+It found nothing to repair. Its two antenna rounds took the 10 nets to 1
+and left that one::
+
+    eco: antenna check 1, 10 nets in violation
+    eco: antenna check 2, 1 nets in violation
+    eco: antenna check 3, 1 nets in violation
+
+The net, ``net4204``, drives the ``A2`` pins of 28 ``o21ai_0`` cells, and
+its met1 piece at ``_1191_/A2`` had a side-area ratio of 446 against 400.
+The route stage's log gives the reason: ``[WARNING GRT-0243] Unable to
+repair antennas on net with diodes``. ``repair_antennas`` passes over any
+net that already has a diode, and this one had its diode from the
+global-route stage, connected through a higher layer than the met1 piece.
+
+The fix puts a ``diode_2`` of its own beside each pin that the last check
+still lists, legalises the new diodes alone with every other cell locked,
+and routes their nets again. On a copy of the close stage's route, before
+its antenna rounds, one diode at each pin took 9 of the 10 nets clean::
+
+    test: 10 before
+    test: 10 diodes
+    test: 1 after
+
+The one left, ``net5055``, is a scan connection with a long met4 wire
+(side-area ratio 11,181 against 10,459 with the new diode), for which a
+``diode_2`` raises the allowed ratio by only about 170. The close stage now
+runs this step after its two rounds.
+
+In the full run the step fixed ``net4204``, but the detailed route of its
+net moved a neighbour, and another met1 piece broke the rule::
+
+    eco: diode at _1191_/A2 on net4204
+    eco: antenna_pins route, 0 violations on 0 nets
+    eco: 1 diodes at pins, 1 nets in violation
+
+The net left is ``net3380`` at ``_1198_/A``, side-area ratio 479 against
+400. A second pass of the step would give it a diode too; it was not run.
+The close stage took 1,712 s on eight threads, most of it in the three
+detailed routes of its antenna rounds.
+
+Sign-off
+--------
+
+The first ``make signoff`` of this pass stopped in the hand-off at the
+abstract (``final: unknown view abstract``): the commit that brought the
+close stage had dropped the abstract view from the final stage together
+with the old parasitics view. The view was put back as it was (commit
+f002c1b). Sign-off of the base then gave (eight threads, DRC 1,166 s)::
+
+    SIGNOFF FAIL drv (not signed off): 27 passed; failed: record; open: antenna, goals
+    fail cell_area_um2: 3.0812e+05, recorded as 3.1576e+05 (within 6.32e+03)
+    fail setup_slack_ns: 0.21556, recorded as -0.084613 (within 0.24)
+
+Setup (+0.216 ns at ss_100C_1v60), hold (+0.028 ns at ff_n40C_1v95), slew
+and capacitance, DRC, LVS, IR drop (0.26%), power (70.4 mW), equivalence,
+gate-level simulation and the crossings passed. The record failed only
+because the figures moved, and a second run with ``--record`` renewed
+``runs/signoff.csv``. Open are the antenna net above and the die area. The
+own checks passed apart from the pending clock and utilization::
+
+    clk: 4830 sinks, insertion 3.437 ns at u_plane_accum/add_weight[1]$_DFF_P_/CLK, earliest 2.845 ns at u_ram_seg2/u_sram/clk0, skew 0.592 ns, clock transition 0.847 ns at clock_band_13/A
+    eco_scope: 252 nets over 0.75 ns, 12 hold endpoints under 60 ps, 32780 instances, share 0.81%, within the limit of 4%, under the base flow's 3%
+    utilization 20.3% of the core outside the macros, routed (window 43.0% to 47.0%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, extracted)
+     - Third routed pass
+     - Fourth routed pass
+   * - setup WNS, func, ss_100C_1v60
+     - -0.085 ns, 2 endpoints
+     - +0.216 ns
+   * - hold WNS, ff_n40C_1v95
+     - +0.047 ns
+     - +0.028 ns
+   * - slew pins over 1.5 ns
+     - 48 (two nets)
+     - 0
+   * - antenna nets
+     - 19
+     - 1
+   * - diodes, global-route stage and route stage
+     - 6,564 and 1,840
+     - 3,718 and 1,066
+   * - standard-cell area
+     - 315,764 um2
+     - 308,124 um2
+   * - clk insertion, skew, transition (own check)
+     - 3.497, 0.505, 0.862 ns
+     - 3.437, 0.592, 0.847 ns
+   * - ECO scope
+     - 0.78%
+     - 0.81%
+
+.. image:: images/fourth-routed-pass.png
+   :alt: The routed block of the fourth pass, macros in pink, signal routes in
+         the bands and gaps
+
+Stepping ECO
+------------
+
+ECO_RESULTS
+
+Not done
+--------
+
+NOT_DONE

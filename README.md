@@ -10,52 +10,52 @@ per cycle at 83.3 MHz. Settings and status are reached over an 8-bit register
 ring on its own 20 MHz clock. The block is one flat sky130hd design, `drv_top`,
 with ten OpenRAM SRAM macros.
 
-![Routed block](runs/images/third-routed-pass.png)
+![Routed block](runs/images/fourth-routed-pass.png)
 
 The block is not signed off. `make signoff` builds every stage from
 synthesis to the final database, the GDS and the hand-off views, runs the
 sign-off command on all of it in both modes and the project's own checks,
 then applies the stepping ECO to that database and signs the stepping
-revision off the same way. In the third routed pass (run: third routed
-pass) sign-off ended in SIGNOFF OPEN with 25 checks passed, DRC and LVS
-among them. Open are slew on two long data nets that repair leaves alone,
-setup by 0.085 ns on two endpoints, 19 nets with an antenna violation, and
-the die-area goal. The own checks miss the clock tree's insertion
-(3.497 ns) and transition and the utilization. Each miss stands in
-`signoff/pending` with its figure. The stepping revision has no complete
-run yet (see below).
+revision off the same way. In the fourth routed pass (run: fourth routed
+pass, commit f002c1b) the base met setup, hold, slew, DRC and LVS in
+sign-off, with 27 checks passed. Open are one net with an antenna
+violation and the die-area goal, and the own checks miss the clock
+tree's insertion (3.437 ns) and transition and the utilization. Each miss
+stands in `signoff/pending` with its figure. The stepping revision's
+results are in the section on it below.
 
 ## Targets and results
 
 Figures from sign-off are on extracted parasitics; the flow's are on its
 own estimates. Timing through the SRAMs rests on their typical-only views,
 and power and IR drop on the SRAMs' Liberty power: those are estimates.
+Every figure comes from the fourth routed pass unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,616 cycles | bench `test=workload`, third routed pass |
-| Size | about 24,500 cells planned, at most 49,000 | 25,022 cells synthesized, 23,841 logic cells at sign-off of 49,000 planned; 36,503 placed cells (fill and taps aside, diodes included) | third routed pass |
-| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.085 ns on 2 of 11,941 endpoints (sign-off, functional mode); shift mode +5.46 ns | third routed pass |
-| Hold, every corner and mode | met | +0.047 ns at ff_n40C_1v95 (sign-off); removal in the shift mode met | third routed pass |
-| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | third routed pass |
-| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.497 ns, 0.505 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.191 ns, 0.011 ns | third routed pass |
-| Clock transition | 0.75 ns | 0.862 ns at a tap buffer's input (own check); clock pins at most 94 ps at tt (sign-off) | third routed pass |
-| Max transition | 1.5 ns | 48 pins over at ss on two nets, worst 3.283 ns at a `nand2_1` output (sign-off) | third routed pass |
-| Utilization by the plan's definition | 45% routed | 20.8% | third routed pass |
+| Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,616 cycles | bench `test=workload` |
+| Size | about 24,500 cells planned, at most 49,000 | 25,022 cells synthesized, 23,841 logic cells at sign-off; 32,770 placed cells (fill and taps aside, diodes included) | fourth routed pass |
+| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.216 ns (sign-off, functional mode); shift mode +15.14 ns | fourth routed pass |
+| Hold, every corner and mode | met | +0.028 ns at ff_n40C_1v95, +0.226 ns at ss_100C_1v60 (sign-off) | fourth routed pass |
+| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | fourth routed pass |
+| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.437 ns, 0.592 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.285 ns, 0.009 ns | fourth routed pass |
+| Clock transition | 0.75 ns | 0.847 ns at a band buffer's input (own check); clock pins at most 94 ps at tt (sign-off) | fourth routed pass |
+| Max transition | 1.5 ns | no pin over at any corner, worst 1.241 ns (sign-off; close stage) | fourth routed pass |
+| Utilization by the plan's definition | 45% routed | 20.3% | fourth routed pass |
 | Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, aspect 1.29 | floorplan sized by the aspect, outline study |
 | Die area | at most 3,470,000 um2 | 4,386,000 um2; no outline at or under 3.95 mm2 routed globally without overflow | outline study |
-| Global route | no overflow | 0 in the global-route stage | third routed pass |
-| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | third routed pass |
-| Antennas | none | 19 nets (249 before the round on the routed wires) | third routed pass |
-| DRC, LVS | clean | clean (sign-off) | third routed pass |
-| Power, workload at typical | stated | 70.5 mW, 41.8 mW of it in the SRAMs (estimate) | third routed pass |
-| Static IR drop | 3% per rail | 0.26% (4.7 mV), estimate | third routed pass |
-| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the routed netlist | third routed pass |
+| Global route | no overflow | 0 in the global-route stage | fourth routed pass |
+| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | fourth routed pass |
+| Antennas | none | 1 net, ratio 479 against 400 on met1 (198 before the route stage's round, 10 before the close stage) | fourth routed pass |
+| DRC, LVS | clean | clean (sign-off) | fourth routed pass |
+| Power, workload at typical | stated | 70.4 mW, 41.8 mW of it in the SRAMs (estimate) | fourth routed pass |
+| Static IR drop | 3% per rail | 0.26% (4.7 mV), estimate | fourth routed pass |
+| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the routed netlist | fourth routed pass |
 | Clock gating | gates with a test enable | 12 `sdlclkp` gates, test enable on `scan_en` | synthesis |
-| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | third routed pass |
-| Coverage | 90% of lines and branches | 99.35% and 98.80% | third routed pass |
-| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | third routed pass |
-| Stepping ECO scope | under 4% of instances | 0.78% on the routed block (284 nets over 0.75 ns, 2 hold endpoints under 60 ps) | third routed pass |
+| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | fourth routed pass |
+| Coverage | 90% of lines and branches | 99.35% and 98.80% | fourth routed pass |
+| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | fourth routed pass |
+| Stepping ECO scope | under 4% of instances | 0.81% on the routed base (252 nets over 0.75 ns, 12 hold endpoints under 60 ps at ff) | fourth routed pass |
 
 ## RTL freeze
 
