@@ -298,6 +298,52 @@ foreach inst $driver_holds {
     $inst setDoNotTouch 0
 }
 
+# repeaters
+# a wire still over the limit once its driver is the strongest of its kind
+# is longer on the routed block than in the resizer's estimate, so it gets a
+# buf_8 halfway between its driver and the centre of its loads
+set repeaters 0
+foreach name [report_transitions] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    if {[dict exists $frozen_nets $net]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set load_x [expr {$load_x + $x / double([llength $loads])}]
+        set load_y [expr {$load_y + $y / double([llength $loads])}]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]]
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_8 -location $location \
+        -buffer_name repeater_$repeaters -net_name repeater_${repeaters}_net
+    incr repeaters
+}
+puts "eco: $repeaters repeaters on long wires"
+repair_design -slew_margin 10
+report_transitions 30
+
 # setup
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_gate_cloning
 report_timing_summary
@@ -492,21 +538,26 @@ for {set round 1} {1} {incr round} {
     route_changes antenna_$round
 }
 
-# the stepping adds no diode to a held net
-if {$violations > 0} {
-    set held_nets [expr {$revision eq "drv_eco" ? $frozen_nets : [dict create]}]
+# each pass can leave a neighbour of a net that it routed again in
+# violation (net3380 after net4204, fourth routed pass), so up to three
+# passes run. The stepping adds no diode to a held net.
+set held_nets [expr {$revision eq "drv_eco" ? $frozen_nets : [dict create]}]
+set report $eco_build/antennas_$round.rpt
+for {set pass 1} {$violations > 0 && $pass <= 3} {incr pass} {
     global_route -start_incremental -allow_congestion
-    set diodes [insert_pin_diodes $eco_build/antennas_$round.rpt $held_nets]
+    set diodes [insert_pin_diodes $report $held_nets]
     check_placement
     connect_supplies
     global_route -end_incremental -allow_congestion
-    if {$diodes > 0} {
-        route_changes antenna_pins
+    if {$diodes == 0} {
+        break
     }
+    route_changes antenna_pins_$pass
+    set report $eco_build/antennas_pins_$pass.rpt
     utl::redirectStringBegin
-    set violations [check_antennas -report_file $eco_build/antennas_pins.rpt]
+    set violations [check_antennas -report_file $report]
     utl::redirectStringEnd
-    puts "eco: $diodes diodes at pins, $violations nets in violation"
+    puts "eco: pass $pass, $diodes diodes at pins, $violations nets in violation"
 }
 
 # fill
