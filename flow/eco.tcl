@@ -183,8 +183,12 @@ puts "eco: [rename_nets_apart_from_instances] nets renamed apart from their driv
 
 # incremental global route
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+# The stepping's changed nets are routed on a block whose wires are all in
+# place, where the base's adjustments left the macro gaps looking full, and
+# the first ECO sent them round other gaps (net4160 from 0.27 to 0.70 pF of
+# wire, 985 pins over 0.75 ns). The stepping routes with the full capacity.
 foreach {layer adjustment} $groute_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+    set_global_routing_layer_adjustment $layer [expr {$revision eq "drv_eco" ? 0.0 : $adjustment}]
 }
 remove_fillers
 global_route -start_incremental -allow_congestion
