@@ -81,9 +81,14 @@ net moved a neighbour, and another met1 piece broke the rule::
     eco: 1 diodes at pins, 1 nets in violation
 
 The net left is ``net3380`` at ``_1198_/A``, side-area ratio 479 against
-400. A second pass of the step would give it a diode too; it was not run.
-The close stage took 1,712 s on eight threads, most of it in the three
-detailed routes of its antenna rounds.
+400. The close stage took 1,712 s on eight threads, most of it in the
+detailed routes of its antenna rounds. The step now runs up to three
+passes (commit f2232a9), and the close stage was run again on the same
+route (1,930 s)::
+
+    eco: pass 1, 1 diodes at pins, 1 nets in violation
+    eco: diode at _1198_/A on net3380
+    eco: pass 2, 1 diodes at pins, 0 nets in violation
 
 Sign-off
 --------
@@ -103,7 +108,17 @@ and capacitance, DRC, LVS, IR drop (0.26%), power (70.4 mW), equivalence,
 gate-level simulation and the crossings passed. The record failed only
 because the figures moved, and a second run with ``--record`` renewed
 ``runs/signoff.csv``. Open are the antenna net above and the die area. The
-own checks passed apart from the pending clock and utilization::
+With the second close stage the base's sign-off (the same eight threads)
+gave::
+
+    SIGNOFF FAIL drv (not signed off): 28 passed; failed: record; open: goals
+
+The antenna check now passes, and every other figure is that of the first
+close within the last digit (cell area 308,127 um2, setup +0.216 ns, hold
++0.028 ns). Its record check compared with the file of commit f002c1b, from
+before the renewal above, and failed on the same two figures. The
+own checks passed apart from the pending clock and utilization, with the
+same figures in both runs::
 
     clk: 4830 sinks, insertion 3.437 ns at u_plane_accum/add_weight[1]$_DFF_P_/CLK, earliest 2.845 ns at u_ram_seg2/u_sram/clk0, skew 0.592 ns, clock transition 0.847 ns at clock_band_13/A
     eco_scope: 252 nets over 0.75 ns, 12 hold endpoints under 60 ps, 32780 instances, share 0.81%, within the limit of 4%, under the base flow's 3%
@@ -126,7 +141,7 @@ own checks passed apart from the pending clock and utilization::
      - 0
    * - antenna nets
      - 19
-     - 1
+     - 1, then 0 with the second close stage
    * - diodes, global-route stage and route stage
      - 6,564 and 1,840
      - 3,718 and 1,066
@@ -147,7 +162,52 @@ own checks passed apart from the pending clock and utilization::
 Stepping ECO
 ------------
 
-ECO_RESULTS
+The first stepping ECO ran on the base of the first close stage (commit
+f002c1b, 2,025 s on eight threads). At the stepping's limits the base had
+252 nets over 0.75 ns and hold at ff_n40C_1v95 of +0.008 ns with 60 ps.
+The repairs and upsizing left 9 nets over the limit on the resizer's
+estimate, two of them clock nets that the stepping holds::
+
+    eco: 13 drivers of long wires upsized
+    transition: ss_100C_1v60 worst 0.898 ns at u_ram_seg0/u_sram/addr0[1], 9 nets over 0.75 ns
+    timing: setup ss_100C_1v60 wns 0.966 tns 0.00, hold ff_n40C_1v95 wns 0.022 tns 0.00 ns
+    eco: 182 cells added, 404 resized, 0 moved, 0 removed, 1246 nets changed
+    eco: antenna check 1, 32 nets in violation
+    eco: antenna check 3, 0 nets in violation
+
+Its sign-off::
+
+    SIGNOFF FAIL drv_eco (not signed off): 28 passed; failed: antenna, record; open: electrical
+
+Setup (+0.498 ns), hold with 60 ps (+0.024 ns at ff_n40C_1v95), the frozen
+items (no change to ports, logic, clock tree, pins, outline, met5 or via4),
+equivalence with the RTL, DRC and LVS passed. The antenna check failed only
+because its pending row from the stepping trials no longer had anything
+under it, and the record because the stepping had no recorded figures.
+Slew failed on 985 pins (89 nets, worst 3.116 ns at
+``u_plane_solve/_1317_/D``), and one capacitance pin (``place3976/X``,
+533.9 fF against 495.3 fF). The own checks passed: 182 added, 404 resized
+and 210 moved cells, 2.43% of the base's 32,780 instances, and hold-fix
+cells at 0.32% of the cell area.
+
+The worst net, ``net4160``, had 0.268 pF in the base's extraction and
+0.697 pF in the stepping's, with its driver upsized from ``clkbuf_8`` to
+``buf_12``. The resizer estimates a changed net from placement, but the
+route of the changed nets did not follow that: the incremental global route
+gave ``net4160`` guides from y 455 to 1,808 um, round the north band, where
+the base's had run from 552 to 1,056 um. The layer adjustments that reserve
+room for the detailed router made the macro gaps look full on a block whose
+wires were all in place. With the adjustments at zero, a trial of the
+incremental route kept the same net's guides within y 552 to 1,187 um. The
+stepping now routes with them at zero (commit 51d05cd), and each wire
+still over the limit after the upsizing gets a ``buf_8`` halfway between
+its driver and the centre of its loads (commit f2232a9), which on the
+resizer's estimate left only the two held clock nets::
+
+    eco: 7 repeaters on long wires
+    transition: ss_100C_1v60 worst 0.847 ns at clock_band_13/A, 2 nets over 0.75 ns
+
+ECO_SECOND
 
 Not done
 --------
