@@ -246,11 +246,11 @@ and may pick another register at each corner.
      - Reference register (clock pin)
      - Run
    * - ``clk``
-     - ``u_sweep/group[21]$_DFF_P_/CLK``
-     - third routed pass
+     - ``u_pass_ctrl/seg_owner[1]$_DFFE_PN0P_/CLK``
+     - fourth routed pass
    * - ``ring_clk``
-     - ``u_ring_node/response_data[12]$_SDFFCE_PP0P_/CLK``
-     - third routed pass
+     - ``u_ring_node/response_data[10]$_SDFFCE_PP0P_/CLK``
+     - fourth routed pass
 
 The resets are asserted asynchronously and released through a synchronizer
 of their own clock. Their delay to the registers is bounded at 12 ns with
@@ -301,8 +301,8 @@ output delay with a minimum of 0 ns, ``rst_n`` with ``clk`` and
      - ``u_ring_node/ring_out_valid``
      - ``u_ring_node/access_request``
 
-The chain ends are those of the third routed pass, and scan stitching may
-choose others in a later run.
+The chain ends are those of the third and fourth routed passes, and scan
+stitching may choose others in a later run.
 
 Power
 -----
@@ -341,12 +341,12 @@ three pieces inside the core (x from 15.64 to 722.08 um, 829.04 to
 must not be relied on as a connection point.
 
 The specification limits the static IR drop to 3% of the supply on each
-rail. The block used 0.263% (4.73 mV) on ``VDD`` and 0.254% (4.57 mV) on
+rail. The block used 0.262% (4.72 mV) on ``VDD`` and 0.254% (4.58 mV) on
 ``VSS`` at the typical corner with the activity of the workload run, fed at
-both ends of every strap that crosses the die (run: third routed pass). The
+both ends of every strap that crosses the die (run: fourth routed pass). The
 top level's drop between its supply pads and the block's edges must stay
 within the rest of the limit, 2.73% of the supply on each rail. Power at the
-typical corner is 70.5 mW, of which the SRAMs take 41.8 mW (run: third
+typical corner is 70.4 mW, of which the SRAMs take 41.8 mW (run: fourth
 routed pass).
 
 SRAM estimates
@@ -366,14 +366,14 @@ the models' earliest and latest insertion.
      - Value
      - Run
    * - SRAM power at the typical corner
-     - 41.8 mW of 70.5 mW
-     - third routed pass
+     - 41.8 mW of 70.4 mW
+     - fourth routed pass
    * - power of each SRAM, 1 kbyte and 2 kbyte macros
      - 3.14 mW and 4.63 mW
      - third routed pass
    * - static IR drop, worst rail (``VDD``)
-     - 0.263% (4.73 mV)
-     - third routed pass
+     - 0.262% (4.72 mV)
+     - fourth routed pass
    * - worst setup slack through an SRAM, ss_100C_1v60
      - +2.948 ns, into ``u_ram_sweep1`` ``addr1[5]``
      - third routed pass
@@ -479,24 +479,24 @@ and hold slack at both corners as the project's constraints of that run
      - Time on 2 threads
    * - final database
      - ``6_final.odb``, ``.def``, ``.v``, ``_pg.v``
-     - 40 s
+     - 34 s
    * - parasitics, each RC corner
      - ``drv_top_max.spef``, ``drv_top_min.spef``, ``drv_top_nom.spef``
      - 25 s on 4 threads (run: close stage trials)
    * - abstract
      - ``drv_top.lef``
-     - 11 s
+     - 8 s
    * - timing model, each mode and corner
      - ``drv_top_MODE_CORNER.lib``
-     - 24 to 33 s
+     - 22 to 24 s
    * - constraints, each mode
      - ``drv_MODE.sdc``
-     - 29 to 30 s
+     - 32 to 37 s
    * - GDS (KLayout)
      - ``6_final.gds``
-     - 16 s
+     - 15 s
 
-The times are those of the hand-off views of the third routed pass.
+The times are those of the base's hand-off views in the fourth routed pass.
 
 Stepping
 --------

@@ -212,4 +212,13 @@ ECO_SECOND
 Not done
 --------
 
-NOT_DONE
+The stepping's slew was not closed. A trial of the ECO with the layer
+adjustments at zero, on the first close stage's base and stopped after its
+first detailed route, still had 75 nets over 0.75 ns on its extraction,
+worst 3.688 ns on ``net3145``, whose wire went from 0.18 to 0.71 pF with
+guides up to the die's north edge where the base's had ended at y 1,056
+um. So the zero adjustments fixed ``net4160`` but not the detours as a
+whole. What sends the incremental global route round the north band was
+not found; keeping the base's guides for nets whose only change is a
+resized driver is the next thing to try. The clock insertion and
+transition were not worked on in this pass.

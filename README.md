@@ -134,12 +134,12 @@ mode and corner, SPEF, SDC of both modes), then runs
 with the project's own checks on the final layout. It then runs the
 stepping ECO (`make eco`) on that layout, builds the stepping's views in
 `build/handoff/drv_eco/`, and runs `signoff run signoff/drv_eco.toml` and
-the stepping's own checks. From a clean checkout the base takes about two
-hours on eight threads (detailed route about 50 minutes on four threads,
-the antenna round 12 minutes, sign-off 27; run: third routed pass), and
-the stepping about another hour and a half (its detailed route did not
-finish within 47 minutes in its last trial; run: stepping ECO trials). It
-runs outside continuous integration. `make signoff SIGNOFF_ARGS=--record`
+the stepping's own checks. From a clean checkout on eight threads the base
+takes about an hour and three quarters to its final database and another 25
+minutes for its views and sign-off (detailed route 38 minutes, route stage
+18, close stage 29 to 32, sign-off 20), and the stepping about 35 minutes
+for its ECO and 25 for its views and sign-off (run: fourth routed pass).
+It runs outside continuous integration. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which sign-off's `record` check compares with,
 after a change that moves the figures.
 
