@@ -543,26 +543,13 @@ limits.
 Open items
 ----------
 
-- The block is not signed off. In the third routed pass, setup missed by
-  0.085 ns at ss_100C_1v60 on 2 of 11,941 endpoints, from
-  ``u_plane_accum/clear_active`` to ``u_stream_in/s_axis_tready``. 48 pins
-  on two nets (``seg_wr_data[159]`` and ``sweep0_wr_data[31]``) broke the
-  1.5 ns transition limit, worst 3.283 ns, and 19 nets broke an antenna
-  rule. The project's own checks found the ``clk`` insertion at 3.497 ns
-  against 3.0 ns and a clock transition of 0.862 ns against 0.75 ns, while
-  the skew of 0.505 ns is within 0.7 ns. The die of 4,386,000 um2 is over
-  the specification's 3,470,000 um2, and utilization is 20.8% against 45%.
-  The views are those of this layout.
-- The shift mode's constraints view of the third routed pass gives
-  ``scan_en`` a second budget against ``ring_clk`` and two false paths
-  through it between the clocks, which left those crossings without a
-  bound in sign-off's constrained check. The project's constraints now time
-  the paths between the clocks in the shift mode as synchronous at 50 ns,
-  and sign-off's constraint checks pass with them on this layout; a view
-  written from them carries that change.
-- The stepping's views have not been made, since no complete run of the
-  stepping ECO exists on the current base. The stepping's views read its
-  own limits, 60 ps of hold uncertainty and 0.75 ns of transition.
+- Neither revision is signed off. On ``drv`` every sign-off check passes
+  except the die-area goal: the die of 4,386,000 um2 is over the
+  specification's 3,470,000 um2, and utilization is 20.3% against 45%. The
+  project's own clock check finds the ``clk`` insertion at 3.437 ns against
+  3.0 ns and a clock transition of 0.847 ns against 0.75 ns, while the skew
+  of 0.592 ns is within 0.7 ns (run: fourth routed pass).
+- STEPPING_OPEN
 - The models contain no derates, as described above.
 - Timing, power and IR drop through the SRAMs are estimates from their
   typical-only views.

@@ -17,12 +17,15 @@ synthesis to the final database, the GDS and the hand-off views, runs the
 sign-off command on all of it in both modes and the project's own checks,
 then applies the stepping ECO to that database and signs the stepping
 revision off the same way. In the fourth routed pass (run: fourth routed
-pass, commit f002c1b) the base met setup, hold, slew, DRC and LVS in
-sign-off, with 27 checks passed. Open are one net with an antenna
-violation and the die-area goal, and the own checks miss the clock
-tree's insertion (3.437 ns) and transition and the utilization. Each miss
-stands in `signoff/pending` with its figure. The stepping revision's
-results are in the section on it below.
+pass; flow of commit 51d05cd) the base passed every sign-off check but the
+die-area goal, setup, hold, slew, antennas, DRC and LVS among them. Its
+`make signoff` run failed the record check as well, against figures
+recorded before the close stage was run again, and the release run at
+commit 729a91c, with the renewed record, failed only the die-area goal.
+The own checks miss the clock tree's insertion
+(3.437 ns) and transition and the utilization. The stepping revision
+misses the 0.75 ns transition cap (see below). Each miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ Every figure comes from the fourth routed pass unless another run is named.
 | Die area | at most 3,470,000 um2 | 4,386,000 um2; no outline at or under 3.95 mm2 routed globally without overflow | outline study |
 | Global route | no overflow | 0 in the global-route stage | fourth routed pass |
 | Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | fourth routed pass |
-| Antennas | none | 1 net, ratio 479 against 400 on met1 (198 before the route stage's round, 10 before the close stage) | fourth routed pass |
+| Antennas | none | none (sign-off); 198 nets before the route stage's round, 10 before the close stage | fourth routed pass |
 | DRC, LVS | clean | clean (sign-off) | fourth routed pass |
 | Power, workload at typical | stated | 70.4 mW, 41.8 mW of it in the SRAMs (estimate) | fourth routed pass |
 | Static IR drop | 3% per rail | 0.26% (4.7 mV), estimate | fourth routed pass |
