@@ -502,12 +502,15 @@ Stepping
 --------
 
 The stepping ``drv_eco`` has the same ports, outline, supply pins, clock
-tree and macros as the base, so the clock insertion and the supply figures
-above hold for both. It has not been delivered yet: no complete run of the
-stepping has been made on the current base. The table gives the first
-trial, on the base of the second routed pass, with a sign-off of 20 checks
-(run: stepping ECO trials). Its base column is timed at the stepping's
-limits.
+tree and macros as the base, so the supply figures above hold for both. Its
+clock insertion on its own extraction is 3.459 ns at the latest register
+and 2.859 ns at the earliest, against 3.437 and 2.845 ns in the base, since
+the ECO changed wires beside the frozen tree (run: fourth routed pass). Its
+views read its own limits, 60 ps of hold uncertainty and 0.75 ns of
+transition. The base column below is timed at the stepping's limits; the
+base's 60 ps hold comes from the ECO's timing of the base on its own
+extraction, and the stepping's 40 ps hold is its sign-off figure at 60 ps
+with the 20 ps added back.
 
 .. list-table::
    :header-rows: 1
@@ -516,29 +519,29 @@ limits.
      - ``drv`` at the stepping's limits
      - ``drv_eco``
    * - setup WNS / TNS, func, ss_100C_1v60
-     - -0.028 / -0.033 ns
-     - +0.016 / 0 ns
+     - +0.216 / 0 ns
+     - +0.175 / 0 ns
    * - setup WNS / TNS, shift, ss_100C_1v60
-     - +4.563 / 0 ns
-     - +4.839 / 0 ns
+     - +15.136 / 0 ns
+     - +14.712 / 0 ns
    * - hold WNS at ss_100C_1v60, 40 / 60 ps
-     - 0.151 / 0.131 ns
-     - 0.269 / 0.249 ns
+     - +0.226 / +0.206 ns
+     - +0.256 / +0.236 ns
    * - hold WNS at ff_n40C_1v95, 40 / 60 ps
-     - 0.013 / -0.007 ns
-     - 0.052 / 0.032 ns
+     - +0.028 / +0.008 ns
+     - +0.039 / +0.019 ns
    * - largest transition, ss_100C_1v60
-     - 3.198 ns
-     - 3.767 ns
+     - 1.240 ns
+     - 3.357 ns
    * - nets over 0.75 ns
-     - 275
-     - 92
+     - 252
+     - 68
    * - cells added / resized / moved
      -
-     - 213 / 397 / 213 (2.31%)
+     - 189 / 404 / 211 (2.45% of 32,781)
    * - hold-fix cells, share of cell area
-     - 0.02%
-     - 0.03%
+     - 0.31%
+     - 0.32%
 
 Open items
 ----------
@@ -549,7 +552,12 @@ Open items
   project's own clock check finds the ``clk`` insertion at 3.437 ns against
   3.0 ns and a clock transition of 0.847 ns against 0.75 ns, while the skew
   of 0.592 ns is within 0.7 ns (run: fourth routed pass).
-- STEPPING_OPEN
+- On ``drv_eco`` every sign-off check passes except slew and capacitance
+  at the 0.75 ns cap: 794 pins on 68 nets, worst 3.357 ns, and one output
+  at 500.4 fF against 495.3 fF at ss_100C_1v60. The nets that the ECO
+  changed were routed round other macro gaps. Two clock nets of the frozen
+  tree are over 0.75 ns in the base already, so the cap cannot be met
+  without a change to the tree (run: fourth routed pass).
 - The models contain no derates, as described above.
 - Timing, power and IR drop through the SRAMs are estimates from their
   typical-only views.

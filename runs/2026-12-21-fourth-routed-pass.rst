@@ -4,7 +4,12 @@ Fourth routed pass
 The fourth run of every stage from synthesis to the final database, with
 the close stage after the route, then sign-off of the base and the
 stepping ECO on its final database with the stepping's views and sign-off,
-all from ``make signoff FLOW_THREADS=8`` (commit f002c1b). Against the
+from ``make signoff FLOW_THREADS=8`` (commit f002c1b). The close stage and
+everything after it were then run a second time on a copy of the same
+route with the changes below (commits f2232a9 and 51d05cd): ``make
+signoff`` up to the base's own checks, then, since the second change
+touches only the stepping, ``make -o build/flow/close.odb
+handoff-drv_eco`` and the stepping's sign-off and own checks. Against the
 third pass it drops the SRAM input buffers, upsizes the drivers that
 ``repair_design`` leaves over the slew limit, and makes the last repairs on
 the routed block's own extraction (run: close stage trials). A first try
@@ -207,7 +212,71 @@ resizer's estimate left only the two held clock nets::
     eco: 7 repeaters on long wires
     transition: ss_100C_1v60 worst 0.847 ns at clock_band_13/A, 2 nets over 0.75 ns
 
-ECO_SECOND
+The second ECO ran on the base of the second close stage with both
+changes (1,730 s on eight threads), followed by its views and sign-off::
+
+    eco: 189 cells added, 404 resized, 0 moved, 0 removed, 1258 nets changed
+    eco: antenna check 1, 26 nets in violation
+    eco: antenna check 3, 0 nets in violation
+    SIGNOFF OPEN drv_eco (not signed off): 29 passed; open: electrical
+    eco_scope: 68 nets over 0.75 ns, 7 hold endpoints under 60 ps, 33168 instances, share 0.23%, within the limit of 4%, under the base flow's 3%
+    eco_changes: 189 added, 404 resized, 211 moved, 804 of 32781 base instances, 2.45% (at most 4%)
+    hold_share: 99 hold-fix cells, 991.0 of 312996.4 um2 of standard cells, 0.32% (must be under 8%)
+
+Slew fell from 985 to 794 pins (89 to 68 nets), but the worst pin rose to
+3.357 ns (``u_plane_accum/net3767``), and one capacitance pin stays over
+(``place3976/X``, 500.4 fF). The stepping was run with ``--record`` and its
+figures entered ``runs/signoff.csv``. Setup came out at +0.175 ns, lower
+than the first ECO's +0.498 ns, and hold at ff_n40C_1v95 at +0.019 ns with
+60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, ss_100C_1v60 unless stated)
+     - Base at the stepping's limits
+     - First ECO
+     - Second ECO
+   * - setup WNS, func
+     - +0.216 ns
+     - +0.498 ns
+     - +0.175 ns
+   * - hold WNS at ff_n40C_1v95, 60 ps
+     - +0.008 ns
+     - +0.024 ns
+     - +0.019 ns
+   * - slew pins over 0.75 ns
+     - -
+     - 985
+     - 794
+   * - nets over 0.75 ns (own check)
+     - 252
+     - 89
+     - 68
+   * - largest transition
+     - 1.240 ns
+     - 3.116 ns
+     - 3.357 ns
+   * - cells added / resized / moved
+     - -
+     - 182 / 404 / 210
+     - 189 / 404 / 211
+   * - antenna nets
+     - 0
+     - 0
+     - 0
+
+Release runs
+------------
+
+``signoff run --release`` on commit 729a91c, with the second close
+stage's base and the second ECO::
+
+    SIGNOFF FAIL drv (not signed off): 29 passed; failed: goals
+    SIGNOFF FAIL drv_eco (not signed off): 29 passed; failed: electrical, record
+
+The stepping's release run was started beside its ``--record`` run, so it
+compared with a file that did not yet hold the stepping's figures.
 
 Not done
 --------

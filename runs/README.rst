@@ -235,6 +235,36 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 308,124 without taps
      - fourth routed pass
 
+   * - fourth routed pass, second close stage, sign-off (extracted)
+     - sign-off
+     - 0.216
+     - 0
+     - 0.028
+     - -
+     - 0
+     - 308,127 without taps
+     - fourth routed pass
+
+   * - fourth routed pass, first stepping ECO, sign-off (extracted)
+     - sign-off
+     - 0.498
+     - 0
+     - 0.024 (60 ps)
+     - -
+     - 0
+     - 312,916 without taps
+     - fourth routed pass
+
+   * - fourth routed pass, second stepping ECO, sign-off (extracted)
+     - sign-off
+     - 0.175
+     - 0
+     - 0.019 (60 ps)
+     - -
+     - 0
+     - 312,996 without taps
+     - fourth routed pass
+
 Records
 -------
 

@@ -83,33 +83,45 @@ the macros, all overflowed in global route (run: outline study).
 ## Stepping revision
 
 The stepping `drv_eco` is `flow/eco.tcl` (`make eco`) applied to the base's
-routed database, with 60 ps of hold uncertainty and a 0.75 ns transition
+final database, with 60 ps of hold uncertainty and a 0.75 ns transition
 cap, and signed off by `signoff/drv_eco.toml` against the base with the
-clock tree, pins, ports, macros, outline and met5 frozen. It is not yet
-delivered: its first trial changed 2.31% of the instances and met setup
-and hold, but failed slew and antennas, and its second trial, on the third
-pass's base, was stopped in detailed routing (run: stepping ECO trials).
-The figures of the first trial, on the second routed pass's base:
+clock tree, pins, ports, macros, outline and met5 frozen. Its sign-off
+ended in SIGNOFF OPEN with 29 checks passed, equivalence with the RTL,
+the frozen items, setup and hold, DRC and LVS among them. Slew is open:
+794 pins on 68 nets are over 0.75 ns at ss_100C_1v60, worst 3.357 ns,
+because the incremental route of the nets that the ECO changed sends some
+of them round other macro gaps, and two clock nets of the frozen tree are
+over the cap in the base already. One pin is over its capacitance limit
+(run: fourth routed pass). The own checks pass: 2.45% of the base's
+instances changed, hold-fix cells at 0.32% of the cell area, and the
+supply wiring and macros equal to the base's.
 
 | Figure | Base at the stepping's limits | Stepping |
 |---|---|---|
-| Setup WNS / TNS, func, ss | -0.028 / -0.033 ns | +0.016 / 0 ns |
-| Setup WNS / TNS, shift, ss | +4.563 / 0 ns | +4.839 / 0 ns |
-| Hold WNS at ss, 40 / 60 ps | 0.151 / 0.131 ns | 0.269 / 0.249 ns |
-| Hold WNS at ff, 40 / 60 ps | 0.013 / -0.007 ns | 0.052 / 0.032 ns |
-| Largest transition at ss | 3.198 ns | 3.767 ns |
-| Nets over 0.75 ns | 275 | 92 |
-| Cells added / resized / moved | | 213 / 397 / 213 (2.31% of 35,697) |
-| Hold-fix cells, share of cell area | 0.02% | 0.03% |
+| Setup WNS / TNS, func, ss | +0.216 / 0 ns | +0.175 / 0 ns |
+| Setup WNS / TNS, shift, ss | +15.136 / 0 ns | +14.712 / 0 ns |
+| Hold WNS at ss, 40 / 60 ps | +0.226 / +0.206 ns | +0.256 / +0.236 ns |
+| Hold WNS at ff, 40 / 60 ps | +0.028 / +0.008 ns | +0.039 / +0.019 ns |
+| Largest transition at ss | 1.240 ns | 3.357 ns |
+| Nets over 0.75 ns at ss | 252 | 68 |
+| Cells added / resized / moved | | 189 / 404 / 211 (2.45% of 32,781) |
+| Hold-fix cells, share of cell area | 0.31% | 0.32% |
+
+The base's setup and 40 ps hold figures are from its sign-off, its 60 ps
+hold figures from the ECO's timing of the base on its own extraction, and
+the stepping's from its sign-off at 60 ps; its 40 ps column adds the 20 ps
+back. Transitions are from the own ECO-scope check on sign-off's
+extraction (all run: fourth routed pass).
 
 ## Release
 
-Release 1.0 has not been made. Neither revision signs off, and
-`signoff run --release` was not run on either configuration, since its
-bars allow nothing open. The third routed pass's figures come from commit
-1523e77, the layout built by the flow as it stood then and signed off with
-its constraints; the flow changes after it (SRAM input buffers dropped,
-unrepaired slew drivers upsized) have been run only up to global route.
+Release 1.0 has not been made. `signoff run --release` was run on both
+configurations of commit 729a91c, whose flow is that of the fourth routed
+pass: `drv` ended in SIGNOFF FAIL with 29 checks passed and the die-area
+goal failed, and `drv_eco` in SIGNOFF FAIL with 29 passed and slew,
+capacitance and the record failed (the record because the stepping's
+figures were recorded by a run beside it). The flow and constraints of
+the figures above are those of commit 51d05cd.
 
 ## Using the repository
 
