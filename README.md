@@ -17,8 +17,8 @@ synthesis to the final database, the GDS and the hand-off views, runs the
 sign-off command on all of it in both modes and the project's own checks,
 then applies the stepping ECO to that database and signs the stepping
 revision off the same way. In the fourth routed pass (run: fourth routed
-pass; flow of commit 51d05cd) the base passed every sign-off check but the
-die-area goal, setup, hold, slew, antennas, DRC and LVS among them. Its
+pass; flow of commit 51d05cd) the base passed every sign-off check except
+the die-area goal, among them setup, hold, slew, antennas, DRC and LVS. Its
 `make signoff` run failed the record check as well, against figures
 recorded before the close stage was run again, and the release run at
 commit 729a91c, with the renewed record, failed only the die-area goal.
