@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/net_names.tcl
+source flow/reroute.tcl
 set_thread_count $thread_count
 
 # revisions
@@ -26,6 +27,7 @@ switch $revision {
     }
 }
 file mkdir $eco_build
+set reroute_build $eco_build
 
 proc report_transitions {{listed 0}} {
     global max_transition
@@ -174,12 +176,151 @@ proc insert_pin_diodes {report held_nets} {
     return [llength $diodes]
 }
 
+# corridor guides
+# The stepping's changed nets are routed in the corridors of the base's
+# routes. The incremental global route of those nets, on a block whose wires
+# are all in place, sent some round other macro gaps and the north band
+# (net3975 from 699 to 2,446 um of wire, u_plane_accum/net3767 from 1,115
+# to 3,513 um, 68 nets over 0.75 ns; stepping ECO, fourth routed pass),
+# where the resizer, which timed them on their placement estimate, could not
+# see it. A net to be routed takes the base guides of the base net that held
+# most of its pins, and each pin outside them gets a patch: its gcell on
+# every routing layer, joined to the nearest guide by one met2 and one met3
+# run. A net with no pin of the base keeps the global router's guides.
+proc record_guides {} {
+    global block guide_record pin_record
+    set guide_record [dict create]
+    set pin_record [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+        }
+        dict set guide_record $name $guides
+        foreach iterm [$net getITerms] {
+            dict set pin_record [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $name
+        }
+    }
+}
+
+proc gcell_box {x y} {
+    global gcell_step
+    set x0 [expr {$x / $gcell_step * $gcell_step}]
+    set y0 [expr {$y / $gcell_step * $gcell_step}]
+    return [list $x0 $y0 [expr {$x0 + $gcell_step}] [expr {$y0 + $gcell_step}]]
+}
+
+proc add_guide {net layer_name box connected} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set rect [odb::Rect]
+    $rect init {*}$box
+    set guide [odb::dbGuide_create $net $layer $layer $rect 0]
+    if {$connected} {
+        $guide setIsConnectedToTerm 1
+    }
+}
+
+proc corridor_guides {} {
+    global block guide_record pin_record
+    set taken 0
+    set kept 0
+    set patches 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        # the base net that held most of its pins
+        set counts [dict create]
+        foreach iterm [$net getITerms] {
+            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $pin_record $key]} {
+                dict incr counts [dict get $pin_record $key]
+            }
+        }
+        set origin ""
+        set most 0
+        foreach {name count} $counts {
+            if {$count > $most && [llength [dict get $guide_record $name]] > 0} {
+                set origin $name
+                set most $count
+            }
+        }
+        if {$origin eq ""} {
+            incr kept
+            continue
+        }
+        set guides [dict get $guide_record $origin]
+        $net clearGuides
+        set boxes {}
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 connected
+            add_guide $net $layer [list $x0 $y0 $x1 $y1] $connected
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "eco: no position for a pin of [$net getName]"
+            }
+            set covered 0
+            foreach guide $guides {
+                lassign $guide layer via_layer x0 y0 x1 y1
+                if {$layer in {li1 met1} && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {$covered} {
+                continue
+            }
+            # the nearest point of the corridor
+            set best ""
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                set tx [expr {min(max($x, $x0), $x1 - 1)}]
+                set ty [expr {min(max($y, $y0), $y1 - 1)}]
+                set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $tx $ty]
+                }
+            }
+            lassign $best distance tx ty
+            set pin_box [gcell_box $x $y]
+            set end_box [gcell_box $tx $ty]
+            add_guide $net li1 $pin_box 1
+            foreach layer {met1 met2 met3 met4} {
+                add_guide $net $layer $pin_box 0
+                add_guide $net $layer $end_box 0
+            }
+            lassign $pin_box px0 py0 px1 py1
+            lassign $end_box ex0 ey0 ex1 ey1
+            add_guide $net met2 [list $px0 [expr {min($py0, $ey0)}] $px1 [expr {max($py1, $ey1)}]] 0
+            add_guide $net met3 [list [expr {min($px0, $ex0)}] $ey0 [expr {max($px1, $ex1)}] $ey1] 0
+            incr patches
+        }
+        incr taken
+    }
+    puts "eco: corridor guides on $taken nets, $patches pin patches, global-route guides kept on $kept nets"
+}
+
 # routed database
 read_cell_views
 read_db $eco_input
 set block [ord::get_db_block]
 # as in the extraction
 puts "eco: [rename_nets_apart_from_instances] nets renamed apart from their driving instances"
+set corridors [expr {$revision eq "drv_eco"}]
+if {$corridors} {
+    record_guides
+    set gcell_step [lindex [[$block getGCellGrid] getGridX] 1]
+    puts "eco: base guides of [dict size $guide_record] nets, gcells of $gcell_step"
+}
 
 # incremental global route
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
@@ -460,62 +601,8 @@ foreach net [dict keys $changed_nets] {
 if {$unrouted > 0} {
     error "eco: $unrouted changed nets have no global route"
 }
-
-# detailed route
-# New cells sit in sites that fill held under the routed wires, so the
-# router also moves some neighbouring wires. In the stepping's second trial
-# it kept 2 violations from its 45th to its 60th iteration, 47 minutes in,
-# so it stops at 30; the nets still in violation then lose their wires and
-# are routed again from their guides.
-proc route_changes {name} {
-    global eco_build
-    set report $eco_build/${name}_drc.rpt
-    detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
-    for {set retry 1} {$retry <= 2} {incr retry} {
-        set nets [dict create]
-        set violations 0
-        set channel [open $report]
-        foreach line [split [read $channel] "\n"] {
-            if {[string match "violation type:*" $line]} {
-                incr violations
-            }
-            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-                foreach source $sources {
-                    if {[regexp {^net:(.+)$} $source -> net_name]} {
-                        dict set nets $net_name 1
-                    }
-                }
-            }
-        }
-        close $channel
-        puts "eco: $name route, $violations violations on [dict size $nets] nets"
-        if {$violations == 0} {
-            return
-        }
-        # a short with a supply or a macro names the signal net too, and
-        # only signal nets are routed again
-        set signal_nets {}
-        foreach net_name [dict keys $nets] {
-            set net [[ord::get_db_block] findNet $net_name]
-            if {$net eq "NULL"} {
-                error "eco: no net $net_name from $report"
-            }
-            if {![$net isSpecial]} {
-                lappend signal_nets $net
-            }
-        }
-        if {[llength $signal_nets] == 0} {
-            error "eco: $violations violations in $report name no signal net"
-        }
-        foreach net $signal_nets {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
-    }
-    puts "eco: $name route ends with violations, see $report"
+if {$corridors} {
+    corridor_guides
 }
 
 route_changes route
@@ -539,6 +626,9 @@ for {set round 1} {1} {incr round} {
     repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
     check_placement
     connect_supplies
+    if {$corridors} {
+        corridor_guides
+    }
     route_changes antenna_$round
 }
 
@@ -546,22 +636,225 @@ for {set round 1} {1} {incr round} {
 # violation (net3380 after net4204, fourth routed pass), so up to three
 # passes run. The stepping adds no diode to a held net.
 set held_nets [expr {$revision eq "drv_eco" ? $frozen_nets : [dict create]}]
-set report $eco_build/antennas_$round.rpt
-for {set pass 1} {$violations > 0 && $pass <= 3} {incr pass} {
-    global_route -start_incremental -allow_congestion
-    set diodes [insert_pin_diodes $report $held_nets]
-    check_placement
-    connect_supplies
-    global_route -end_incremental -allow_congestion
-    if {$diodes == 0} {
-        break
+proc pin_diode_passes {name report violations} {
+    global eco_build held_nets corridors
+    for {set pass 1} {$violations > 0 && $pass <= 3} {incr pass} {
+        global_route -start_incremental -allow_congestion
+        set diodes [insert_pin_diodes $report $held_nets]
+        check_placement
+        connect_supplies
+        global_route -end_incremental -allow_congestion
+        if {$diodes == 0} {
+            break
+        }
+        if {$corridors} {
+            corridor_guides
+        }
+        route_changes ${name}_$pass
+        set report $eco_build/${name}_$pass.rpt
+        utl::redirectStringBegin
+        set violations [check_antennas -report_file $report]
+        utl::redirectStringEnd
+        puts "eco: pass $pass, $diodes diodes at pins, $violations nets in violation"
     }
-    route_changes antenna_pins_$pass
-    set report $eco_build/antennas_pins_$pass.rpt
-    utl::redirectStringBegin
-    set violations [check_antennas -report_file $report]
-    utl::redirectStringEnd
-    puts "eco: pass $pass, $diodes diodes at pins, $violations nets in violation"
+    return $violations
+}
+set violations [pin_diode_passes antennas_pins $eco_build/antennas_$round.rpt $violations]
+
+# transitions on the routed wires
+# The resizer times each net that it changes on its placement estimate,
+# which misses the runs through the macro gaps: on the nets that cross a
+# macro row the routed wire is about twice the pins' span. The changes also
+# move the slews of unchanged neighbours, through their input slews and
+# coupling (_0403_ from 0.645 to 0.858 ns, net4133 from 0.732 to 0.859 ns;
+# stepping ECO, fourth routed pass). So the stepping extracts its routed
+# block with sign-off's rules, and the driver of each net over 0.70 ns takes
+# the strongest cell of its kind, with hold repaired after it; the changed
+# nets are routed again in their corridors. Each round's changes load the
+# nets before them, and on the stepping's trial on the fourth routed pass
+# the nets over 0.70 ns went from 75 to 18 in the first round, and those
+# over 0.75 ns to 5 in the second, so up to three rounds run.
+
+proc upsize_drivers {names} {
+    global block frozen_nets
+    set upsized 0
+    set left {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: no net $name"
+        }
+        if {[dict exists $frozen_nets $net]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            lappend left $name
+            continue
+        }
+        # registers, clock gates and macros keep their cells
+        set held [[$driver getMaster] isBlock]
+        foreach iterm [$driver getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net ne "NULL" && [dict exists $frozen_nets $pin_net]} {
+                set held 1
+            }
+        }
+        set master [[$driver getMaster] getName]
+        set strongest ""
+        if {!$held && ![regexp {__(s?df|dl|sdl)} $master]
+                && [regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> kind size]} {
+            foreach candidate [get_lib_cells -quiet */${kind}_*] {
+                if {[regexp "^${kind}_(\\d+)\$" [get_name $candidate] -> drive] && $drive > $size} {
+                    set size $drive
+                    set strongest [get_name $candidate]
+                }
+            }
+        }
+        if {$strongest eq ""} {
+            lappend left $name
+            continue
+        }
+        puts "upsize: [$driver getName] $master to $strongest for $name"
+        replace_cell [get_cells [$driver getName]] $strongest
+        incr upsized
+    }
+    return [list $upsized $left]
+}
+
+if {$corridors} {
+    set max_transition 0.70
+    for {set check 1} {$check <= 3} {incr check} {
+        global_route -start_incremental -allow_congestion
+        extract_routed check_$check
+        report_hold
+        set over [report_transitions 20]
+        if {[llength $over] == 0} {
+            global_route -end_incremental -allow_congestion
+            break
+        }
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        foreach net [dict keys $frozen_nets] {
+            $net setDoNotTouch 1
+        }
+        foreach inst [dict keys $frozen_insts] {
+            $inst setDoNotTouch 1
+        }
+        # hold on the extracted wires first, which also opens the resizer's
+        # session for the cell swaps below (EST-0104 otherwise)
+        repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+        lassign [upsize_drivers $over] upsized left
+        puts "eco: check $check, $upsized drivers upsized, [llength $left] nets left with no stronger driver: [join $left {, }]"
+        # a net whose driver is held or already the strongest of its kind
+        # gets a buf_16 halfway along its route to its farthest load
+        set units [$block getDbUnitsPerMicron]
+        foreach name $left {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            set driver ""
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } elseif {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "" || [llength $loads] == 0} {
+                continue
+            }
+            if {[catch {route_midpoint $net $driver $loads} result]} {
+                error "eco: check $check, $result"
+            }
+            lassign [lindex $result 0] x y
+            set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+            # a held driver, such as a port's buffer, takes no repeater
+            # behind it (RSZ-3003), and its net stays in the report
+            if {[catch {insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
+                    -buffer_name check_${check}_repeater_$repeaters -net_name check_${check}_repeater_${repeaters}_net} message]} {
+                puts "eco: check $check, no repeater on $name: $message"
+                continue
+            }
+            incr repeaters
+        }
+        puts "eco: check $check, $repeaters repeaters in all"
+        repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+        foreach net [dict keys $frozen_nets] {
+            $net setDoNotTouch 0
+        }
+        foreach inst [dict keys $frozen_insts] {
+            $inst setDoNotTouch 0
+        }
+        report_hold
+        # only the cells of this round are legalised
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && ![$inst isFixed] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                lappend locked $inst
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        detailed_placement
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+        connect_supplies
+        set round_nets [dict create]
+        set round_cells 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                continue
+            }
+            incr round_cells
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    if {[dict exists $frozen_nets $net]} {
+                        error "eco: held net [$net getName] was changed in check $check"
+                    }
+                    dict set round_nets $net 1
+                }
+            }
+        }
+        foreach net [dict keys $round_nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        corridor_guides
+        puts "eco: check $check, $round_cells cells changed, [dict size $round_nets] nets routed again"
+        route_changes check_$check
+        utl::redirectStringBegin
+        set violations [check_antennas -report_file $eco_build/check_${check}_antennas.rpt]
+        utl::redirectStringEnd
+        puts "eco: check $check, $violations nets in antenna violation"
+        set violations [pin_diode_passes check_${check}_pins $eco_build/check_${check}_antennas.rpt $violations]
+    }
+    extract_routed check_end
+    report_timing_summary
+    report_hold
+    set max_transition 0.75
+    report_transitions 20
 }
 
 # fill

@@ -33,9 +33,9 @@ FLOW_INPUTS_droute := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/droute.tcl $
 FLOW_INPUTS_route := $(FLOW_BUILD)/droute.odb flow/common.tcl flow/route.tcl $(FLOW_SDC)
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
 FLOW_INPUTS_close := $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/close/ss_100C_1v60.spef $(FLOW_BUILD)/close/ff_n40C_1v95.spef \
-    $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/eco.tcl $(FLOW_SDC)
+    $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/eco.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route close route-image check-floorplan check-clock flow-force
+.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route close route-image check-floorplan check-clock clock-trim-trial flow-force
 
 # a stamp changes only when the content of an input does, so that a stage
 # reruns on a changed input and not on a touched one. A stage of another
@@ -116,6 +116,16 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.md5
 route-image: $(FLOW_BUILD)/close.odb
 	env IMAGE_STAGE=close $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_BUILD)/log/route_image.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/log/route_image.log; exit 1; }
+
+# trial, not part of the flow: the clock tree trimmed on the routed wires
+# (record: fifth routed pass)
+$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/trim/ss_100C_1v60.spef,max))
+$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/trim/ff_n40C_1v95.spef,min))
+clock-trim-trial: $(FLOW_BUILD)/trim/ss_100C_1v60.spef $(FLOW_BUILD)/trim/ff_n40C_1v95.spef
+	env FLOW_RCX_MAX=$(FLOW_RCX_RULES_max) FLOW_RCX_MIN=$(FLOW_RCX_RULES_min) \
+	    $(FLOW_OPENROAD) scripts/clock_trim_trial.tcl > $(FLOW_BUILD)/log/trim.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/log/trim.log; exit 1; }
+	@grep -h "^trim:" $(FLOW_BUILD)/log/trim.log | grep -v " out, its loads"
 
 check-floorplan: $(FLOW_BUILD)/stitch.odb
 	env CHECK_DB=$(FLOW_BUILD)/stitch.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl

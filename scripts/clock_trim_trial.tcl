@@ -1,0 +1,382 @@
+source flow/common.tcl
+source flow/net_names.tcl
+source flow/reroute.tcl
+set_thread_count $thread_count
+
+# Clock trim on the routed wires: a trial, not a stage of the flow
+# (make clock-trim-trial, after make route; record: fifth routed pass).
+# The tree is balanced on global-route parasitics, up to the latest branch
+# there (3.372 ns), with 308 delay cells. Once routed, the latest sinks are
+# those that carry the most delay cells (u_plane_accum/add_weight[1] at
+# 3.437 ns behind four of them, 0.93 ns in all), and only 6 of the 4,830
+# clk sinks are under 3.0 ns; the earliest, the SRAM clocks of u_ram_seg2,
+# are at 2.845 ns (run: fourth routed pass). The trial takes delay cells out
+# of the latest branches, on the arrivals of the extracted wires, for the
+# insertion limit of 3.0 ns, and puts a repeater on each clock net over the
+# transition limit of 0.75 ns. It writes build/flow/trim.odb, which no stage
+# reads.
+set trim_build $build/trim
+set reroute_build $trim_build
+file mkdir $trim_build
+
+# targets, with a margin for the rerouted wires
+set target_insertion 2.90
+set floor_insertion 2.35
+set target_transition 0.70
+
+read_cell_views
+read_db $build/route.odb
+set block [ord::get_db_block]
+# as in the extraction
+puts "trim: [rename_nets_apart_from_instances] nets renamed apart from their driving instances"
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+foreach {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental -allow_congestion
+source $platform/setRC.tcl
+estimate_parasitics -placement
+foreach corner {slow fast} name {ss_100C_1v60 ff_n40C_1v95} {
+    utl::teeStringBegin
+    set failed [catch {read_spef -corner $corner $trim_build/$name.spef} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "trim: $message"
+    }
+    if {[regexp {\[WARNING (STA|ORD)-[0-9]+\][^\n]*} $log warning]} {
+        error "trim: $warning"
+    }
+}
+set ::clock_tree_built 1
+read_constraints
+
+# the clock network of a port: nets from the port through buffers,
+# inverters and clock gates, with the sinks at their ends
+proc clock_nets {port} {
+    global block
+    set nets [list [[$block findBTerm $port] getNet]]
+    set found {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ni {A CLK}} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                        && [[$output getNet] getSigType] eq "CLOCK"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc pin_arrival {iterm} {
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+        -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+        error "trim: no pin [[$iterm getMTerm] getName] on [[$iterm getInst] getName]"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "trim: no clock arrival at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
+proc slowest_slew {net} {
+    set slow [sta::find_scene slow]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge [list $slow] max 0 4]
+                if {![string is double -strict $slew]} {
+                    error "trim: no slew at [get_full_name $pin]"
+                }
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    return $worst
+}
+
+# sinks of clk, each with the cells on its path from the port
+proc clock_sinks {} {
+    global block
+    set sinks {}
+    foreach net [clock_nets clk] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin_name [[$iterm getMTerm] getName]
+            if {[[$inst getMaster] isBlock] || ($pin_name eq "CLK" && ![string match *dlclkp* [[$inst getMaster] getName]])} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    set result {}
+    foreach sink $sinks {
+        set path {}
+        set net [$sink getNet]
+        while {[llength [$net getBTerms]] == 0} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                error "trim: clock net [$net getName] has no driver"
+            }
+            set inst [$driver getInst]
+            set input ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                    set input $iterm
+                }
+            }
+            lappend path [list $inst [expr {[pin_arrival $driver] - [pin_arrival $input]}]]
+            set net [$input getNet]
+        }
+        lappend result [list $sink [pin_arrival $sink] $path]
+    }
+    return $result
+}
+
+proc report_clock {label} {
+    set latest 0.0
+    set earliest 1e9
+    set count 0
+    foreach sink [clock_sinks] {
+        lassign $sink iterm arrival
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+        incr count
+    }
+    set worst_slew 0.0
+    set worst_net ""
+    foreach net [clock_nets clk] {
+        set slew [slowest_slew $net]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_net [$net getName]
+        }
+    }
+    puts [format "trim: %s, %d clk sinks from %.3f to %.3f ns, clock transition %.3f ns on %s, at ss_100C_1v60" \
+        $label $count $earliest $latest $worst_slew $worst_net]
+}
+
+# the nets whose wires the changes broke are routed again, new cells
+# legalised first
+proc route_clock_changes {name new_insts nets} {
+    global block
+    if {[llength $new_insts] > 0} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {![$inst isFixed] && [lsearch -exact $new_insts $inst] < 0} {
+                lappend locked $inst
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        detailed_placement
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+    }
+    connect_supplies
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    route_changes $name
+}
+
+report_clock "routed"
+
+# repeaters
+# a clock net over the transition target gets a clkbuf_16 halfway along its
+# route to its farthest load, which takes all the loads
+set units [$block getDbUnitsPerMicron]
+set repeaters {}
+set repeater_nets {}
+foreach net [clock_nets clk] {
+    set slew [slowest_slew $net]
+    if {$slew <= $target_transition || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lassign [route_midpoint $net $driver $loads] point gcells
+    lassign $point x y
+    set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    puts "trim: [$net getName] runs over $gcells gcells to its farthest load, repeater at $location"
+    set index [llength $repeaters]
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
+        -buffer_name clock_repeater_$index -net_name clock_repeater_${index}_net
+    # the repeater takes the net with its loads, and the driver gets a new
+    # net to it; the resizer numbers the names that it is given, so both
+    # are found from the pins
+    set new_net [$driver getNet]
+    set repeater ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set repeater [$iterm getInst]
+        }
+    }
+    if {$new_net eq $net || $repeater eq "" || ![string match clock_repeater_* [$repeater getName]]} {
+        error "trim: no repeater on [$net getName]"
+    }
+    $new_net setSigType CLOCK
+    lappend repeaters $repeater
+    lappend repeater_nets $net $new_net
+    puts [format "trim: %s on %s, %.3f ns at ss_100C_1v60" [$repeater getName] [$net getName] $slew]
+}
+if {[llength $repeaters] > 0} {
+    route_clock_changes repeaters $repeaters $repeater_nets
+    extract_routed repeaters
+    report_clock "with [llength $repeaters] repeaters"
+    global_route -start_incremental -allow_congestion
+}
+
+# delay cells out of the latest branches
+# Each step takes the latest sink and, among the delay cells on its path,
+# the one with the largest delay whose sinks all stay at or above the floor
+# once it is gone; the sinks behind it are then taken to be earlier by 0.6
+# of that delay. Without a delay cell, its driver drives the cell's wire too:
+# on the first trial the sinks moved by 0.41 to 0.82 of the delays taken
+# out, 0.60 at the median (82 cells; max 3.449 to 3.288 ns against 2.958
+# estimated). So the steps run in rounds of up to three, each routed and
+# extracted before the next, until the latest sink is at the target or has
+# no such cell left.
+set gain 0.6
+set removed_count 0
+for {set round 1} {$round <= 3} {incr round} {
+    set sinks [clock_sinks]
+    set arrivals {}
+    set under [dict create]
+    set delays [dict create]
+    set index 0
+    foreach sink $sinks {
+        lassign $sink iterm arrival path
+        lappend arrivals $arrival
+        foreach step $path {
+            lassign $step inst delay
+            if {[regexp {^clock_(delay|rebalance)_[0-9]+$} [$inst getName]]} {
+                dict lappend under $inst $index
+                dict set delays $inst $delay
+            }
+        }
+        incr index
+    }
+    set removed {}
+    while {1} {
+        set latest -1
+        set latest_arrival 0.0
+        for {set i 0} {$i < [llength $arrivals]} {incr i} {
+            if {[lindex $arrivals $i] > $latest_arrival} {
+                set latest $i
+                set latest_arrival [lindex $arrivals $i]
+            }
+        }
+        if {$latest_arrival <= $target_insertion} {
+            break
+        }
+        set best ""
+        set best_delay 0.0
+        foreach step [lindex $sinks $latest 2] {
+            set inst [lindex $step 0]
+            if {![dict exists $delays $inst] || [lsearch -exact $removed $inst] >= 0} {
+                continue
+            }
+            set delay [dict get $delays $inst]
+            set lowest 1e9
+            foreach i [dict get $under $inst] {
+                set lowest [expr {min($lowest, [lindex $arrivals $i])}]
+            }
+            if {$lowest - $delay >= $floor_insertion && $delay > $best_delay} {
+                set best $inst
+                set best_delay $delay
+            }
+        }
+        if {$best eq ""} {
+            puts [format "trim: round %d, %s at %.3f ns has no delay cell left to take out" \
+                $round [[[lindex $sinks $latest 0] getInst] getName] $latest_arrival]
+            break
+        }
+        lappend removed $best
+        foreach i [dict get $under $best] {
+            lset arrivals $i [expr {[lindex $arrivals $i] - $gain * $best_delay}]
+        }
+    }
+    if {[llength $removed] == 0} {
+        break
+    }
+    set latest 0.0
+    set earliest 1e9
+    foreach arrival $arrivals {
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+    }
+    puts [format "trim: round %d, %d delay cells out, estimated clk sinks from %.3f to %.3f ns" \
+        $round [llength $removed] $earliest $latest]
+
+    # each delay cell's loads join its input net, and the cell and its
+    # output net go
+    set merged {}
+    foreach inst $removed {
+        set input [$inst findITerm A]
+        set output [$inst findITerm X]
+        if {$input eq "NULL" || $output eq "NULL"} {
+            error "trim: [$inst getName] is not a buffer"
+        }
+        set input_net [$input getNet]
+        set output_net [$output getNet]
+        foreach iterm [$output_net getITerms] {
+            if {$iterm ne $output} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        puts "trim: [$inst getName] ([[$inst getMaster] getName]) out, its loads on [$input_net getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        lappend merged $input_net
+    }
+    incr removed_count [llength $removed]
+    route_clock_changes trim_$round {} [lsort -unique $merged]
+    extract_routed trim_$round
+    report_clock "round $round, $removed_count delay cells out"
+    global_route -start_incremental -allow_congestion
+}
+global_route -end_incremental -allow_congestion
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+connect_supplies
+save_stage trim
