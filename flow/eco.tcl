@@ -9,7 +9,7 @@ set_thread_count $thread_count
 set revision $::env(ECO_REVISION)
 switch $revision {
     drv {
-        set eco_input $build/route.odb
+        set eco_input $build/trim.odb
         set eco_build $build/close
         set eco_output $build/close.odb
         set stepping base

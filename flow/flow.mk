@@ -32,10 +32,13 @@ FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl flow
 FLOW_INPUTS_droute := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/droute.tcl $(FLOW_SDC)
 FLOW_INPUTS_route := $(FLOW_BUILD)/droute.odb flow/common.tcl flow/route.tcl $(FLOW_SDC)
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
-FLOW_INPUTS_close := $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/close/ss_100C_1v60.spef $(FLOW_BUILD)/close/ff_n40C_1v95.spef \
+FLOW_INPUTS_trim := $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/trim/ss_100C_1v60.spef $(FLOW_BUILD)/trim/ff_n40C_1v95.spef \
+    $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/trim.tcl $(FLOW_SDC) \
+    flow/extract.tcl $(FLOW_RCX_RULES_max) $(FLOW_RCX_RULES_min) $(FLOW_KIT_TECH_LEF)
+FLOW_INPUTS_close := $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/close/ss_100C_1v60.spef $(FLOW_BUILD)/close/ff_n40C_1v95.spef \
     $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/eco.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route close route-image check-floorplan check-clock clock-trim-trial flow-force
+.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route trim close route-image check-floorplan check-clock flow-force
 
 # a stamp changes only when the content of an input does, so that a stage
 # reruns on a changed input and not on a touched one. A stage of another
@@ -45,7 +48,7 @@ $(or $(2),$(FLOW_BUILD))/stamps/$(1).md5: $(or $(3),$(FLOW_INPUTS_$(1))) flow-fo
 	@mkdir -p $$(@D)
 	@md5sum $(or $(3),$(FLOW_INPUTS_$(1))) | cmp -s - $$@ || md5sum $(or $(3),$(FLOW_INPUTS_$(1))) > $$@
 endef
-$(foreach stage,views synth floorplan pdn tap scan place stitch cts groute droute route image close,$(eval $(call flow_stamp,$(stage))))
+$(foreach stage,views synth floorplan pdn tap scan place stitch cts groute droute route image trim close,$(eval $(call flow_stamp,$(stage))))
 
 flow-force:
 
@@ -83,6 +86,7 @@ cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 droute: $(FLOW_BUILD)/droute.odb
 route: $(FLOW_BUILD)/route.odb
+trim: $(FLOW_BUILD)/trim.odb
 close: $(FLOW_BUILD)/close.odb
 
 # extraction of a routed database with the kit's rules of one RC corner:
@@ -100,8 +104,18 @@ $(2): $(dir $(2))stamps/$(basename $(notdir $(2))).md5
 	    || { rm -f $$@; tail -30 $(dir $(2))log/$(basename $(notdir $(2))).log; exit 1; }
 endef
 # the slow corner is timed with the maximum RC and the fast with the minimum
-$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/close/ss_100C_1v60.spef,max))
-$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/close/ff_n40C_1v95.spef,min))
+$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/trim/ss_100C_1v60.spef,max))
+$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/trim/ff_n40C_1v95.spef,min))
+$(eval $(call flow_extract,$(FLOW_BUILD)/trim.odb,$(FLOW_BUILD)/close/ss_100C_1v60.spef,max))
+$(eval $(call flow_extract,$(FLOW_BUILD)/trim.odb,$(FLOW_BUILD)/close/ff_n40C_1v95.spef,min))
+
+# the clock tree's repeaters on the routed wires
+$(FLOW_BUILD)/trim.odb: $(FLOW_BUILD)/stamps/trim.md5
+	@mkdir -p $(FLOW_BUILD)/log
+	/usr/bin/time -f "trim: %e s" env FLOW_RCX_MAX=$(FLOW_RCX_RULES_max) FLOW_RCX_MIN=$(FLOW_RCX_RULES_min) \
+	    $(FLOW_OPENROAD) flow/trim.tcl > $(FLOW_BUILD)/log/trim.log 2>&1 \
+	    || { rm -f $@; tail -30 $(FLOW_BUILD)/log/trim.log; exit 1; }
+	@grep -h "^trim:" $(FLOW_BUILD)/log/trim.log | grep -v " out, its loads"
 
 # the last repairs of the base, on its routed wires
 $(FLOW_BUILD)/close.odb: $(FLOW_BUILD)/stamps/close.md5
@@ -116,16 +130,6 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.md5
 route-image: $(FLOW_BUILD)/close.odb
 	env IMAGE_STAGE=close $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_BUILD)/log/route_image.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/log/route_image.log; exit 1; }
-
-# trial, not part of the flow: the clock tree trimmed on the routed wires
-# (record: fifth routed pass)
-$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/trim/ss_100C_1v60.spef,max))
-$(eval $(call flow_extract,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/trim/ff_n40C_1v95.spef,min))
-clock-trim-trial: $(FLOW_BUILD)/trim/ss_100C_1v60.spef $(FLOW_BUILD)/trim/ff_n40C_1v95.spef
-	env FLOW_RCX_MAX=$(FLOW_RCX_RULES_max) FLOW_RCX_MIN=$(FLOW_RCX_RULES_min) \
-	    $(FLOW_OPENROAD) scripts/clock_trim_trial.tcl > $(FLOW_BUILD)/log/trim.log 2>&1 \
-	    || { tail -30 $(FLOW_BUILD)/log/trim.log; exit 1; }
-	@grep -h "^trim:" $(FLOW_BUILD)/log/trim.log | grep -v " out, its loads"
 
 check-floorplan: $(FLOW_BUILD)/stitch.odb
 	env CHECK_DB=$(FLOW_BUILD)/stitch.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl

@@ -3,26 +3,31 @@ source flow/net_names.tcl
 source flow/reroute.tcl
 set_thread_count $thread_count
 
-# Clock trim on the routed wires: a trial, not a stage of the flow
-# (make clock-trim-trial, after make route; record: fifth routed pass).
-# The tree is balanced on global-route parasitics, up to the latest branch
-# there (3.372 ns), with 308 delay cells. Once routed, the latest sinks are
-# those that carry the most delay cells (u_plane_accum/add_weight[1] at
-# 3.437 ns behind four of them, 0.93 ns in all), and only 6 of the 4,830
-# clk sinks are under 3.0 ns; the earliest, the SRAM clocks of u_ram_seg2,
-# are at 2.845 ns (run: fourth routed pass). The trial takes delay cells out
-# of the latest branches, on the arrivals of the extracted wires, for the
-# insertion limit of 3.0 ns, and puts a repeater on each clock net over the
-# transition limit of 0.75 ns. It writes build/flow/trim.odb, which no stage
-# reads.
+# Clock trim on the routed wires
+# Two clock nets of the routed tree break the clock transition limit of
+# 0.75 ns, which the stepping also holds on every net and cannot mend with
+# the tree frozen: clock_trunk_band_0_net (2,586 um from the north band to
+# the south, 0.848 ns) and clock_band_15_net (1,887 um, 0.795 ns). Each
+# clock net over 0.70 ns gets a clkbuf_16 halfway along its route. A
+# repeater adds about 0.1 to 0.2 ns to the sinks behind it (up to 3.539 ns
+# against 3.449 ns before; trim trials), so delay cells come out of those
+# branches until no sink is later than the latest before the repeaters.
+# Taking delay cells out of the latest branches for the insertion limit of
+# 3.0 ns was tried and is not done: the branch behind the accumulator's
+# clock gate has none left at 3.27 ns, skew rose to 0.742 ns after one
+# round, and drivers that took over a removed cell's wire broke the
+# transition limit (clock_band_31_net 0.885 ns; run: fifth routed pass).
 set trim_build $build/trim
 set reroute_build $trim_build
 file mkdir $trim_build
 
-# targets, with a margin for the rerouted wires
-set target_insertion 2.90
+# targets, with a margin for the rerouted wires; the insertion target is
+# the latest sink before the repeaters
 set floor_insertion 2.35
 set target_transition 0.70
+# a delay cell whose removal would join pins over a longer span stays, since
+# its driver would then drive that wire
+set merged_span 500.0
 
 read_cell_views
 read_db $build/route.odb
@@ -176,6 +181,7 @@ proc report_clock {label} {
     }
     puts [format "trim: %s, %d clk sinks from %.3f to %.3f ns, clock transition %.3f ns on %s, at ss_100C_1v60" \
         $label $count $earliest $latest $worst_slew $worst_net]
+    return $latest
 }
 
 # the nets whose wires the changes broke are routed again, new cells
@@ -209,7 +215,7 @@ proc route_clock_changes {name new_insts nets} {
     route_changes $name
 }
 
-report_clock "routed"
+set target_insertion [report_clock "routed"]
 
 # repeaters
 # a clock net over the transition target gets a clkbuf_16 halfway along its
@@ -263,6 +269,27 @@ if {[llength $repeaters] > 0} {
     global_route -start_incremental -allow_congestion
 }
 
+# the span of the pins that a delay cell's removal would join, in um
+proc merged_span {inst} {
+    global block
+    set units [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach pin_name {A X} {
+        foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($units)}]
+}
+
 # delay cells out of the latest branches
 # Each step takes the latest sink and, among the delay cells on its path,
 # the one with the largest delay whose sinks all stay at or above the floor
@@ -270,12 +297,12 @@ if {[llength $repeaters] > 0} {
 # of that delay. Without a delay cell, its driver drives the cell's wire too:
 # on the first trial the sinks moved by 0.41 to 0.82 of the delays taken
 # out, 0.60 at the median (82 cells; max 3.449 to 3.288 ns against 2.958
-# estimated). So the steps run in rounds of up to three, each routed and
+# estimated). So the steps run in rounds of up to two, each routed and
 # extracted before the next, until the latest sink is at the target or has
 # no such cell left.
 set gain 0.6
 set removed_count 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     set sinks [clock_sinks]
     set arrivals {}
     set under [dict create]
@@ -314,6 +341,9 @@ for {set round 1} {$round <= 3} {incr round} {
                 continue
             }
             set delay [dict get $delays $inst]
+            if {[merged_span $inst] > $merged_span} {
+                continue
+            }
             set lowest 1e9
             foreach i [dict get $under $inst] {
                 set lowest [expr {min($lowest, [lindex $arrivals $i])}]
@@ -379,4 +409,5 @@ global_route -end_incremental -allow_congestion
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement
 connect_supplies
+report_clock "trimmed"
 save_stage trim
