@@ -197,9 +197,13 @@ layout and reports of the second routed pass.
        parasitics. Feed buffers for gated branches, gates moved to their
        registers' band and repeaters on the trunks across the macro rows
        each made the latest branch later on global-route parasitics (3.58,
-       3.64 and 3.73 ns against 3.19 ns), so none was kept. Insertion stays
-       open.
-     - run: third routed pass, own clock check
+       3.64 and 3.73 ns against 3.19 ns), so none was kept. A clock trim
+       stage on the routed wires puts repeaters on the clock nets over the
+       transition limit and takes out the delay cells that give back their
+       delay: clock transition 0.667 ns, skew 0.610 ns and insertion 3.368
+       ns on the final database. Trimming further stops at 3.27 ns behind
+       the accumulator's clock gate, so insertion stays open.
+     - runs: third and fifth routed passes, own clock check
    * - P3
      - 8,327 antenna diodes, a quarter of the logic cells, and most slew
        misses on SRAM input nets with up to six diodes. ``seg_wr_data[159]``

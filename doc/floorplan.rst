@@ -695,6 +695,13 @@ wires follows if violations remain, with one iteration as the router
 expects on routed wires, and only one round, since each routes the whole
 block again; the rows are then filled.
 
+The clock trim stage times the routed block on its own extraction and puts
+a ``clkbuf_16`` halfway along the route of each clock net over 0.70 ns of
+transition, then takes delay cells of the balance out of the branches that
+the repeaters made later than the latest sink before them (see the clock
+tree section). Its changed clock nets are routed again, and each round is
+extracted before the next.
+
 The close stage times the routed block on its own extraction. The
 extraction uses the kit's rules for the maximum RC at ss_100C_1v60 and the
 minimum RC at ff_n40C_1v95, with the cut resistances of the kit's nominal
@@ -770,7 +777,21 @@ corner. The global-route stage runs the same balance again on global-route
 parasitics, in up to four rounds, each legalised and routed before the
 next estimate, since the runs around the macro rows ended up to 0.44 ns
 later once routed than placement parasitics showed (run: second routed
-pass). The stock tree builder balanced the gated subtrees by putting about
+pass). Once routed, two clock nets still broke the transition limit: the
+trunk from the north band to the south band's buffers, 2,586 um round two
+macros (0.848 ns), and a gated band's net of 1,887 um (0.795 ns). The clock
+trim stage gives each a ``clkbuf_16`` halfway along its route, found on the
+gcells of its guides outside the macros, which put both in the channel
+between ``u_ram_seg0`` and ``u_ram_seg1``. The repeaters made their branches
+0.1 to 0.2 ns later, so the stage takes delay cells out of those branches,
+each of which joins pins over at most 500 um, until no sink is later than
+the latest before them; the sinks behind a delay cell taken out moved by
+0.6 of its delay at the median, since its driver then drives its wire. On
+the fourth pass's route this took the clock transition to 0.692 ns and clk
+insertion from 3.449 to 3.375 ns with 5 delay cells out. Trimming the
+latest branches down to the insertion limit was tried and does not reach
+it: the branch behind the accumulator's clock gate has no delay cell left
+at 3.27 ns (run: fifth routed pass). The stock tree builder balanced the gated subtrees by putting about
 1.5 ns of buffers ahead of every ungated register, which gave 5.4 ns of
 insertion and 1.4 ns of skew (run: first clock tree). ``ring_clk`` has 74
 flops at the west end of the north band and keeps the tree builder's tree,

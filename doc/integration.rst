@@ -70,42 +70,44 @@ reads sign-off's slow-corner extraction with the constraints' derates.
    * - ``clk``
      - timing model
      - ss_100C_1v60
-     - 2.485 ns
-     - 3.047 ns
-     - fourth routed pass
+     - 2.348 ns
+     - 2.930 ns
+     - fifth routed pass
    * - ``clk``
      - timing model
      - ff_n40C_1v95
-     - 0.897 ns
-     - 1.106 ns
-     - fourth routed pass
+     - 0.875 ns
+     - 1.087 ns
+     - fifth routed pass
    * - ``clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
-     - 2.845 ns
-     - 3.437 ns
-     - fourth routed pass
+     - 2.758 ns
+     - 3.368 ns
+     - fifth routed pass
    * - ``ring_clk``
      - timing model
      - ss_100C_1v60
      - 1.034 ns
      - 1.043 ns
-     - fourth routed pass
+     - fifth routed pass
    * - ``ring_clk``
      - timing model
      - ff_n40C_1v95
      - 0.399 ns
      - 0.403 ns
-     - fourth routed pass
+     - fifth routed pass
    * - ``ring_clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
      - 1.276 ns
      - 1.285 ns
-     - fourth routed pass
+     - fifth routed pass
 
-The port budgets count from the mean arrival of each clock at its registers.
-In sign-off it is the same in both modes (run: fourth routed pass).
+The port budgets count from the mean arrival of each clock at its registers,
+the mean of each register's early and late arrival. In sign-off it is the
+same in both modes (run: fifth routed pass; ``ring_clk``'s tree is that of
+the fourth routed pass, with the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -115,17 +117,19 @@ In sign-off it is the same in both modes (run: fourth routed pass).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 3.072 ns
-     - 1.699 ns
-     - 1.121 ns
+     - 2.992 ns
+     - 1.656 ns
+     - 1.095 ns
    * - ``ring_clk``
      - 1.221 ns
      - 0.698 ns
      - 0.469 ns
 
-The clock pins load the top's clock net with 20.6 fF on ``clk`` and 11.2 fF
-on ``ring_clk`` in the slow models, and with 19.5 fF and 10.9 fF in the fast
-ones (run: fourth routed pass).
+The clock pins load the top's clock net with 31.2 fF on ``clk`` and 11.2 fF
+on ``ring_clk`` in the slow models, and with 30.1 fF and 10.9 fF in the fast
+ones (run: fifth routed pass). ``clk`` rose from 20.6 fF in the fourth
+routed pass, since the clock trim took out the delay cells between the
+port and three of the trunk's buffers, which the port now drives.
 
 Port budgets
 ------------
@@ -246,11 +250,11 @@ and may pick another register at each corner.
      - Reference register (clock pin)
      - Run
    * - ``clk``
-     - ``u_pass_ctrl/seg_owner[1]$_DFFE_PN0P_/CLK``
-     - fourth routed pass
+     - ``u_sweep/u_plane/distance_x[4]$_DFF_P_/CLK``
+     - fifth routed pass
    * - ``ring_clk``
      - ``u_ring_node/response_data[10]$_SDFFCE_PP0P_/CLK``
-     - fourth routed pass
+     - fifth routed pass
 
 The resets are asserted asynchronously and released through a synchronizer
 of their own clock. Their delay to the registers is bounded at 12 ns with
@@ -341,12 +345,12 @@ three pieces inside the core (x from 15.64 to 722.08 um, 829.04 to
 must not be relied on as a connection point.
 
 The specification limits the static IR drop to 3% of the supply on each
-rail. The block used 0.262% (4.72 mV) on ``VDD`` and 0.254% (4.58 mV) on
+rail. The block used 0.255% (4.60 mV) on ``VDD`` and 0.249% (4.48 mV) on
 ``VSS`` at the typical corner with the activity of the workload run, fed at
-both ends of every strap that crosses the die (run: fourth routed pass). The
+both ends of every strap that crosses the die (run: fifth routed pass). The
 top level's drop between its supply pads and the block's edges must stay
-within the rest of the limit, 2.73% of the supply on each rail. Power at the
-typical corner is 70.4 mW, of which the SRAMs take 41.8 mW (run: fourth
+within the rest of the limit, 2.74% of the supply on each rail. Power at the
+typical corner is 70.4 mW, of which the SRAMs take 41.8 mW (run: fifth
 routed pass).
 
 SRAM estimates
@@ -367,13 +371,13 @@ the models' earliest and latest insertion.
      - Run
    * - SRAM power at the typical corner
      - 41.8 mW of 70.4 mW
-     - fourth routed pass
+     - fifth routed pass
    * - power of each SRAM, 1 kbyte and 2 kbyte macros
      - 3.14 mW and 4.63 mW
      - third routed pass
    * - static IR drop, worst rail (``VDD``)
-     - 0.262% (4.72 mV)
-     - fourth routed pass
+     - 0.255% (4.60 mV)
+     - fifth routed pass
    * - worst setup slack through an SRAM, ss_100C_1v60
      - +2.948 ns, into ``u_ram_sweep1`` ``addr1[5]``
      - third routed pass

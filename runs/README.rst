@@ -265,6 +265,36 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 312,996 without taps
      - fourth routed pass
 
+   * - stepping ECO trial on the fourth pass's base, corridors and three checks on its own extraction
+     - ECO (own extraction)
+     - 0.480
+     - 0
+     - 0.023 (60 ps)
+     - -
+     - 0
+     - -
+     - fifth routed pass
+
+   * - clock trim trials on the fourth pass's route
+     - clock trim (own extraction)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fifth routed pass
+
+   * - fifth routed pass, sign-off (extracted)
+     - sign-off
+     - 0.428
+     - 0
+     - 0.023
+     - -
+     - 0
+     - 308,099 without taps
+     - fifth routed pass
+
 Records
 -------
 
@@ -284,3 +314,4 @@ Records
    2026-12-21-stepping-eco-trials
    2026-12-21-close-stage-trials
    2026-12-21-fourth-routed-pass
+   2026-12-21-fifth-routed-pass

@@ -1,17 +1,17 @@
 name,figure,value
 drv,bench_frame_cycles,951616
 drv,bench_solve_cycles,29464
-drv,cell_area_um2,308124
+drv,cell_area_um2,308099
 drv,core_area_um2,4.25177e+06
 drv,die_area_um2,4.38609e+06
 drv,die_aspect,1.29349
 drv,excepted_endpoints,851
 drv,exceptions,10
-drv,hold_slack_ns,0.028008
+drv,hold_slack_ns,0.022685
 drv,max_delays_ns,12
 drv,period_ns,12
-drv,power_mw,70.4458
-drv,setup_slack_ns,0.215557
+drv,power_mw,70.4416
+drv,setup_slack_ns,0.427731
 drv,synth_cells,25022
 drv,timed_endpoints,29996
 drv,wire_length_um,1.85845e+06

@@ -10,7 +10,7 @@ per cycle at 83.3 MHz. Settings and status are reached over an 8-bit register
 ring on its own 20 MHz clock. The block is one flat sky130hd design, `drv_top`,
 with ten OpenRAM SRAM macros.
 
-![Routed block](runs/images/fourth-routed-pass.png)
+![Routed block](runs/images/fifth-routed-pass.png)
 
 The block is not signed off. `make signoff` builds every stage from
 synthesis to the final database, the GDS and the hand-off views, runs the
@@ -32,33 +32,33 @@ misses the 0.75 ns transition cap (see below). Each miss stands in
 Figures from sign-off are on extracted parasitics; the flow's are on its
 own estimates. Timing through the SRAMs rests on their typical-only views,
 and power and IR drop on the SRAMs' Liberty power: those are estimates.
-Every figure comes from the fourth routed pass unless another run is named.
+Every figure comes from the run that its row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,616 cycles | bench `test=workload` |
 | Size | about 24,500 cells planned, at most 49,000 | 25,022 cells synthesized, 23,841 logic cells at sign-off; 32,770 placed cells (fill and taps aside, diodes included) | fourth routed pass |
-| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.216 ns (sign-off, functional mode); shift mode +15.14 ns | fourth routed pass |
-| Hold, every corner and mode | met | +0.028 ns at ff_n40C_1v95, +0.226 ns at ss_100C_1v60 (sign-off) | fourth routed pass |
-| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | fourth routed pass |
-| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.437 ns, 0.592 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.285 ns, 0.009 ns | fourth routed pass |
-| Clock transition | 0.75 ns | 0.847 ns at a band buffer's input (own check); clock pins at most 94 ps at tt (sign-off) | fourth routed pass |
-| Max transition | 1.5 ns | no pin over at any corner, worst 1.241 ns (sign-off; close stage) | fourth routed pass |
-| Utilization by the plan's definition | 45% routed | 20.3% | fourth routed pass |
+| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.428 ns (sign-off, functional mode); shift mode +15.14 ns | fifth routed pass |
+| Hold, every corner and mode | met | +0.023 ns at ff_n40C_1v95, +0.214 ns at ss_100C_1v60 (sign-off) | fifth routed pass |
+| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | fifth routed pass |
+| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.368 ns, 0.610 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.285 ns, 0.009 ns | fifth routed pass |
+| Clock transition | 0.75 ns | 0.667 ns at most (own check); clock pins at most 94 ps at tt (sign-off) | fifth routed pass |
+| Max transition | 1.5 ns | no pin over at any corner, worst 1.241 ns (sign-off; close stage) | fifth routed pass |
+| Utilization by the plan's definition | 45% routed | 20.3% | fifth routed pass |
 | Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, aspect 1.29 | floorplan sized by the aspect, outline study |
 | Die area | at most 3,470,000 um2 | 4,386,000 um2; no outline at or under 3.95 mm2 routed globally without overflow | outline study |
 | Global route | no overflow | 0 in the global-route stage | fourth routed pass |
-| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | fourth routed pass |
-| Antennas | none | none (sign-off); 198 nets before the route stage's round, 10 before the close stage | fourth routed pass |
-| DRC, LVS | clean | clean (sign-off) | fourth routed pass |
-| Power, workload at typical | stated | 70.4 mW, 41.8 mW of it in the SRAMs (estimate) | fourth routed pass |
-| Static IR drop | 3% per rail | 0.26% (4.7 mV), estimate | fourth routed pass |
-| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the routed netlist | fourth routed pass |
+| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | fifth routed pass |
+| Antennas | none | none (sign-off); 198 nets before the route stage's round, 10 before the close stage | fifth routed pass |
+| DRC, LVS | clean | clean (sign-off) | fifth routed pass |
+| Power, workload at typical | stated | 70.4 mW, 41.8 mW of it in the SRAMs (estimate) | fifth routed pass |
+| Static IR drop | 3% per rail | 0.26% (4.6 mV), estimate | fifth routed pass |
+| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the routed netlist | fifth routed pass |
 | Clock gating | gates with a test enable | 12 `sdlclkp` gates, test enable on `scan_en` | synthesis |
-| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | fourth routed pass |
+| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | fifth routed pass |
 | Coverage | 90% of lines and branches | 99.35% and 98.80% | fourth routed pass |
 | Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | fourth routed pass |
-| Stepping ECO scope | under 4% of instances | 0.81% on the routed base (252 nets over 0.75 ns, 12 hold endpoints under 60 ps at ff) | fourth routed pass |
+| Stepping ECO scope | under 4% of instances | 0.81% on the routed base (249 nets over 0.75 ns, 17 hold endpoints under 60 ps at ff) | fifth routed pass |
 
 ## RTL freeze
 
@@ -159,7 +159,7 @@ renews `runs/signoff.csv`, which sign-off's `record` check compares with,
 after a change that moves the figures.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place`,
-`stitch`, `cts`, `groute`, `droute`, `route`, `close`, `eco`, `final` and `gds` for single flow stages
+`stitch`, `cts`, `groute`, `droute`, `route`, `trim`, `close`, `eco`, `final` and `gds` for single flow stages
 (each reruns only when the content of its inputs changes), `make handoff`
 for the views of both revisions, the base `drv` and the stepping `drv_eco`
 (`handoff-drv` and `handoff-drv_eco` for one; the stepping's needs its ECO
