@@ -115,7 +115,7 @@ $(FLOW_BUILD)/trim.odb: $(FLOW_BUILD)/stamps/trim.md5
 	/usr/bin/time -f "trim: %e s" env FLOW_RCX_MAX=$(FLOW_RCX_RULES_max) FLOW_RCX_MIN=$(FLOW_RCX_RULES_min) \
 	    $(FLOW_OPENROAD) flow/trim.tcl > $(FLOW_BUILD)/log/trim.log 2>&1 \
 	    || { rm -f $@; tail -30 $(FLOW_BUILD)/log/trim.log; exit 1; }
-	@grep -h "^trim:" $(FLOW_BUILD)/log/trim.log | grep -v " out, its loads"
+	@grep -a "^trim:" $(FLOW_BUILD)/log/trim.log | grep -v " out, its loads" || true
 
 # the last repairs of the base, on its routed wires
 $(FLOW_BUILD)/close.odb: $(FLOW_BUILD)/stamps/close.md5
