@@ -507,14 +507,14 @@ Stepping
 
 The stepping ``drv_eco`` has the same ports, outline, supply pins, clock
 tree and macros as the base, so the supply figures above hold for both. Its
-clock insertion on its own extraction is 3.459 ns at the latest register
-and 2.859 ns at the earliest, against 3.437 and 2.845 ns in the base, since
-the ECO changed wires beside the frozen tree (run: fourth routed pass). Its
+clock insertion on its own extraction is 3.385 ns at the latest register
+and 2.779 ns at the earliest, against 3.368 and 2.758 ns in the base, since
+the ECO changed wires beside the frozen tree (run: fifth routed pass). Its
 views read its own limits, 60 ps of hold uncertainty and 0.75 ns of
 transition. The base column below is timed at the stepping's limits; the
-base's 60 ps hold comes from the ECO's timing of the base on its own
-extraction, and the stepping's 40 ps hold is its sign-off figure at 60 ps
-with the 20 ps added back.
+base's 60 ps hold and its transitions come from the ECO's timing of the base
+on its own extraction, and the stepping's 40 ps hold is its sign-off figure
+at 60 ps with the 20 ps added back.
 
 .. list-table::
    :header-rows: 1
@@ -523,45 +523,44 @@ with the 20 ps added back.
      - ``drv`` at the stepping's limits
      - ``drv_eco``
    * - setup WNS / TNS, func, ss_100C_1v60
-     - +0.216 / 0 ns
-     - +0.175 / 0 ns
+     - +0.428 / 0 ns
+     - +0.501 / 0 ns
    * - setup WNS / TNS, shift, ss_100C_1v60
-     - +15.136 / 0 ns
-     - +14.712 / 0 ns
+     - +15.145 / 0 ns
+     - +14.821 / 0 ns
    * - hold WNS at ss_100C_1v60, 40 / 60 ps
-     - +0.226 / +0.206 ns
-     - +0.256 / +0.236 ns
+     - +0.214 / +0.198 ns
+     - +0.326 / +0.306 ns
    * - hold WNS at ff_n40C_1v95, 40 / 60 ps
-     - +0.028 / +0.008 ns
-     - +0.039 / +0.019 ns
+     - +0.023 / -0.001 ns
+     - +0.045 / +0.025 ns
    * - largest transition, ss_100C_1v60
      - 1.240 ns
-     - 3.357 ns
+     - 0.698 ns
    * - nets over 0.75 ns
-     - 252
-     - 68
+     - 249
+     - 0
    * - cells added / resized / moved
      -
-     - 189 / 404 / 211 (2.45% of 32,781)
+     - 200 / 442 / 261 (2.76% of 32,758)
    * - hold-fix cells, share of cell area
-     - 0.31%
      - 0.32%
+     - 0.33%
+
+The stepping signs off (SIGNOFF PASS, run: fifth routed pass).
 
 Open items
 ----------
 
-- Neither revision is signed off. On ``drv`` every sign-off check passes
-  except the die-area goal: the die of 4,386,000 um2 is over the
-  specification's 3,470,000 um2, and utilization is 20.3% against 45%. The
-  project's own clock check finds the ``clk`` insertion at 3.437 ns against
-  3.0 ns and a clock transition of 0.847 ns against 0.75 ns, while the skew
-  of 0.592 ns is within 0.7 ns (run: fourth routed pass).
-- On ``drv_eco`` every sign-off check passes except slew and capacitance
-  at the 0.75 ns cap: 794 pins on 68 nets, worst 3.357 ns, and one output
-  at 500.4 fF against 495.3 fF at ss_100C_1v60. The nets that the ECO
-  changed were routed round other macro gaps. Two clock nets of the frozen
-  tree are over 0.75 ns in the base already, so the cap cannot be met
-  without a change to the tree (run: fourth routed pass).
+- ``drv`` is not signed off. Every sign-off check passes except the
+  die-area goal: the die of 4,386,000 um2 is over the specification's
+  3,470,000 um2, and utilization is 20.3% against 45%. The project's own
+  clock check finds the ``clk`` insertion at 3.368 ns against 3.0 ns, while
+  the skew of 0.610 ns and the clock transition of 0.667 ns are within their
+  limits (run: fifth routed pass). ``drv_eco`` has the same tree (3.385 ns
+  on its own extraction).
+- ``drv_eco`` signs off; its own checks pass apart from the clock insertion
+  above (run: fifth routed pass).
 - The models contain no derates, as described above.
 - Timing, power and IR drop through the SRAMs are estimates from their
   typical-only views.

@@ -176,3 +176,58 @@ port now drives the three trunk buffers that the removed cells drove.
 .. image:: images/fifth-routed-pass.png
    :alt: The routed block of the fifth pass, macros in pink, signal routes in
          the bands and gaps
+
+Stepping ECO
+------------
+
+The ECO ran on the fifth pass's final database with the corridors and the
+three checks (3,248 s on eight threads). At the stepping's limits the base
+had 249 nets over 0.75 ns (worst 1.240 ns) and hold at ff_n40C_1v95 of
+-0.001 ns with 60 ps, on its own extraction::
+
+    timing: setup ss_100C_1v60 wns 0.428 tns 0.00, hold ff_n40C_1v95 wns -0.001 tns -0.00 ns
+    eco: 185 cells added, 410 resized, 0 moved, 0 removed, 1265 nets changed
+    eco: corridor guides on 1265 nets, 716 pin patches, global-route guides kept on 0 nets
+    eco: antenna check 3, 0 nets in violation
+    transition: ss_100C_1v60 worst 1.203 ns at u_stream_in/_1547_/B, 65 nets over 0.70 ns
+    eco: check 1, 56 drivers upsized, 9 nets left with no stronger driver: ...
+    transition: ss_100C_1v60 worst 0.986 ns at u_stream_in/_1547_/B, 18 nets over 0.70 ns
+    eco: check 2, 13 drivers upsized, 5 nets left with no stronger driver: ...
+    transition: ss_100C_1v60 worst 0.961 ns at u_stream_out/_1826_/A, 4 nets over 0.70 ns
+    eco: check 3, 1 drivers upsized, 3 nets left with no stronger driver: net4309, lr_threshold[1], u_stream_out/read_pointer[3]
+    timing: setup ss_100C_1v60 wns 0.501 tns 0.00, hold ff_n40C_1v95 wns 0.025 tns 0.00 ns
+    transition: ss_100C_1v60 worst 0.711 ns at ANTENNA_3865/DIODE, 0 nets over 0.75 ns
+
+With the clock nets under the limit in the base, no net was left over
+0.75 ns. ``net4309`` is again the net behind an input port's buffer, which
+takes no repeater; it ended under 0.70 ns after its load's driver changed.
+
+Its views took about 4 minutes, and ``make signoff`` then ran its
+sign-off with ``--record``::
+
+    SIGNOFF FAIL drv_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+    fail pending/slew/*: nothing fails under the pending row drv_eco:electrical:slew/*: remove the row
+    fail pending/capacitance/*: nothing fails under the pending row drv_eco:electrical:capacitance/*: remove the row
+
+Slew and capacitance passed; only the fourth pass's pending rows, with
+nothing left under them, failed the check. With the two rows removed, a
+second sign-off of the same database (``signoff run signoff/drv_eco.toml
+--out build/signoff/drv_eco_final -j 8 --record``) gave::
+
+    SIGNOFF PASS drv_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.501 ns (functional mode) and +14.821 ns (shift mode) at
+ss_100C_1v60, hold with 60 ps +0.025 ns at ff_n40C_1v95 and +0.306 ns at
+ss_100C_1v60, no pin over 0.75 ns at any corner (worst 0.698 ns at
+``u_ram_seg1/u_sram/addr0[4]``), no change to the frozen ports, logic,
+clock tree, pins, pin order, outline, met5 or via4, equivalence with the
+RTL (156 of 15,248 compare points on random simulation, as before), DRC
+and LVS clean, IR drop 0.256%, 70.5 mW. The own checks passed, the clock
+insertion pending as in the base::
+
+    eco_changes: 200 added, 442 resized, 261 moved, 903 of 32758 base instances, 2.76% (at most 4%)
+    hold_share: 104 hold-fix cells, 1041.0 of 313987.4 um2 of standard cells, 0.33% (must be under 8%)
+    supply_macros: 116089 supply segments on 2 nets, 5 vias and 10 SRAMs compared, 0 differences
+    clk: 4830 sinks, insertion 3.385 ns at u_plane_accum/written_word4[15]$_DFF_P_/CLK, earliest 2.779 ns at u_ram_seg3/rd_data[30]$_DFFE_PP_/CLK, skew 0.606 ns, clock transition 0.679 ns at clock_rebalance_80/A
+
+No release run was made in this pass.

@@ -295,6 +295,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 308,099 without taps
      - fifth routed pass
 
+   * - fifth routed pass, stepping ECO, sign-off (extracted)
+     - sign-off
+     - 0.501
+     - 0
+     - 0.025 (60 ps)
+     - -
+     - 0
+     - 313,987 without taps
+     - fifth routed pass
+
 Records
 -------
 

@@ -17,16 +17,16 @@ drv,timed_endpoints,29996
 drv,wire_length_um,1.85845e+06
 drv_eco,bench_frame_cycles,951616
 drv_eco,bench_solve_cycles,29464
-drv_eco,cell_area_um2,312996
+drv_eco,cell_area_um2,313987
 drv_eco,core_area_um2,4.25177e+06
 drv_eco,die_area_um2,4.38609e+06
 drv_eco,excepted_endpoints,851
 drv_eco,exceptions,10
-drv_eco,hold_slack_ns,0.019251
+drv_eco,hold_slack_ns,0.025001
 drv_eco,max_delays_ns,12
 drv_eco,period_ns,12
-drv_eco,power_mw,70.559
-drv_eco,setup_slack_ns,0.174778
+drv_eco,power_mw,70.5191
+drv_eco,setup_slack_ns,0.501252
 drv_eco,synth_cells,25022
 drv_eco,timed_endpoints,29996
-drv_eco,wire_length_um,1.90628e+06
+drv_eco,wire_length_um,1.86929e+06

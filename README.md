@@ -12,19 +12,16 @@ with ten OpenRAM SRAM macros.
 
 ![Routed block](runs/images/fifth-routed-pass.png)
 
-The block is not signed off. `make signoff` builds every stage from
+The base revision is not signed off. `make signoff` builds every stage from
 synthesis to the final database, the GDS and the hand-off views, runs the
 sign-off command on all of it in both modes and the project's own checks,
 then applies the stepping ECO to that database and signs the stepping
-revision off the same way. In the fourth routed pass (run: fourth routed
-pass; flow of commit 51d05cd) the base passed every sign-off check except
-the die-area goal, among them setup, hold, slew, antennas, DRC and LVS. Its
-`make signoff` run failed the record check as well, against figures
-recorded before the close stage was run again, and the release run at
-commit 729a91c, with the renewed record, failed only the die-area goal.
-The own checks miss the clock tree's insertion
-(3.437 ns) and transition and the utilization. The stepping revision
-misses the 0.75 ns transition cap (see below). Each miss stands in
+revision off the same way. In the fifth routed pass (run: fifth routed
+pass; flow of commit 6106bfb) the base ended in SIGNOFF OPEN, with every
+sign-off check passed, setup, hold, slew, antennas, DRC and LVS among
+them, and only the die-area goal open. The stepping revision `drv_eco`
+ended in SIGNOFF PASS. The own checks miss the clock tree's insertion
+(3.368 ns against 3.0 ns) and the utilization. Each miss stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -56,8 +53,8 @@ Every figure comes from the run that its row names.
 | Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the routed netlist | fifth routed pass |
 | Clock gating | gates with a test enable | 12 `sdlclkp` gates, test enable on `scan_en` | synthesis |
 | Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | fifth routed pass |
-| Coverage | 90% of lines and branches | 99.35% and 98.80% | fourth routed pass |
-| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | fourth routed pass |
+| Coverage | 90% of lines and branches | 99.35% and 98.80% | fifth routed pass |
+| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | fifth routed pass |
 | Stepping ECO scope | under 4% of instances | 0.81% on the routed base (249 nets over 0.75 ns, 17 hold endpoints under 60 ps at ff) | fifth routed pass |
 
 ## RTL freeze
@@ -85,43 +82,53 @@ the macros, all overflowed in global route (run: outline study).
 The stepping `drv_eco` is `flow/eco.tcl` (`make eco`) applied to the base's
 final database, with 60 ps of hold uncertainty and a 0.75 ns transition
 cap, and signed off by `signoff/drv_eco.toml` against the base with the
-clock tree, pins, ports, macros, outline and met5 frozen. Its sign-off
-ended in SIGNOFF OPEN with 29 checks passed, equivalence with the RTL,
-the frozen items, setup and hold, DRC and LVS among them. Slew is open:
-794 pins on 68 nets are over 0.75 ns at ss_100C_1v60, worst 3.357 ns,
-because the incremental route of the nets that the ECO changed sends some
-of them round other macro gaps, and two clock nets of the frozen tree are
-over the cap in the base already. One pin is over its capacitance limit
-(run: fourth routed pass). The own checks pass: 2.45% of the base's
-instances changed, hold-fix cells at 0.32% of the cell area, and the
-supply wiring and macros equal to the base's.
+clock tree, pins, ports, macros, outline and met5 frozen. The ECO repairs
+slew, upsizes the drivers of long wires, repairs setup and hold, legalises
+only the cells that it changed and routes only their nets, each in the
+corridor of the base net that held most of its pins. It then extracts its
+own routed block with sign-off's rules and, in up to three rounds, gives
+each driver of a net over 0.70 ns the strongest cell of its kind or a
+`buf_16` halfway along the net's route, and routes those nets again. In
+the fifth routed pass it left no net over 0.75 ns (worst 0.711 ns on its
+own extraction), where the fourth pass's ECO, routed by an incremental
+global route, had left 68 (worst 3.357 ns). Its sign-off ended
+in SIGNOFF PASS with 30 checks passed, equivalence with the RTL, the frozen
+items, setup, hold with 60 ps, slew and capacitance at the 0.75 ns cap,
+DRC and LVS among them, and its own checks pass: 2.76% of the base's
+instances changed, hold-fix cells at 0.33% of the cell area, and the supply
+wiring and macros equal to the base's (run: fifth routed pass). Its clock
+tree is the base's, so the own clock check finds the same insertion miss
+(3.385 ns on its extraction).
 
 | Figure | Base at the stepping's limits | Stepping |
 |---|---|---|
-| Setup WNS / TNS, func, ss | +0.216 / 0 ns | +0.175 / 0 ns |
-| Setup WNS / TNS, shift, ss | +15.136 / 0 ns | +14.712 / 0 ns |
-| Hold WNS at ss, 40 / 60 ps | +0.226 / +0.206 ns | +0.256 / +0.236 ns |
-| Hold WNS at ff, 40 / 60 ps | +0.028 / +0.008 ns | +0.039 / +0.019 ns |
-| Largest transition at ss | 1.240 ns | 3.357 ns |
-| Nets over 0.75 ns at ss | 252 | 68 |
-| Cells added / resized / moved | | 189 / 404 / 211 (2.45% of 32,781) |
-| Hold-fix cells, share of cell area | 0.31% | 0.32% |
+| Setup WNS / TNS, func, ss | +0.428 / 0 ns | +0.501 / 0 ns |
+| Setup WNS / TNS, shift, ss | +15.145 / 0 ns | +14.821 / 0 ns |
+| Hold WNS at ss, 40 / 60 ps | +0.214 / +0.198 ns | +0.326 / +0.306 ns |
+| Hold WNS at ff, 40 / 60 ps | +0.023 / -0.001 ns | +0.045 / +0.025 ns |
+| Largest transition at ss | 1.240 ns | 0.698 ns (0.711 ns on the ECO's extraction) |
+| Nets over 0.75 ns at ss | 249 | 0 |
+| Cells added / resized / moved | | 200 / 442 / 261 (2.76% of 32,758) |
+| Hold-fix cells, share of cell area | 0.32% | 0.33% |
 
 The base's setup and 40 ps hold figures are from its sign-off, its 60 ps
-hold figures from the ECO's timing of the base on its own extraction, and
-the stepping's from its sign-off at 60 ps; its 40 ps column adds the 20 ps
-back. Transitions are from the own ECO-scope check on sign-off's
-extraction (all run: fourth routed pass).
+hold figures and transitions from the ECO's timing of the base on its own
+extraction, and the stepping's from its sign-off at 60 ps; its 40 ps column
+adds the 20 ps back. The changed cells are the own check's count against
+the base (all run: fifth routed pass). The first `make signoff` of the
+stepping failed only its electrical check, on the two pending rows of the
+fourth pass's slew misses, which no longer had anything under them; with
+the rows removed, sign-off of the same database passed.
 
 ## Release
 
-Release 1.0 has not been made. `signoff run --release` was run on both
-configurations of commit 729a91c, whose flow is that of the fourth routed
-pass: `drv` ended in SIGNOFF FAIL with 29 checks passed and the die-area
-goal failed, and `drv_eco` in SIGNOFF FAIL with 29 passed and slew,
-capacitance and the record failed (the record because the stepping's
-figures were recorded by a run beside it). The flow and constraints of
-the figures above are those of commit 51d05cd.
+Release 1.0 has not been made. The base does not sign off: its die-area
+goal fails (4.386 mm2 against 3.47 mm2), and a release run of `drv` ends in
+SIGNOFF FAIL on that goal, as the last one did at commit 729a91c. No
+release run was made of the fifth routed pass. The stepping revision
+signs off (SIGNOFF PASS, run: fifth routed pass). The flow and constraints
+of the figures above are those of commit 6106bfb, with the trim stage's
+summary line fixed after it.
 
 ## Using the repository
 
@@ -150,10 +157,11 @@ with the project's own checks on the final layout. It then runs the
 stepping ECO (`make eco`) on that layout, builds the stepping's views in
 `build/handoff/drv_eco/`, and runs `signoff run signoff/drv_eco.toml` and
 the stepping's own checks. From a clean checkout on eight threads the base
-takes about an hour and three quarters to its final database and another 25
-minutes for its views and sign-off (detailed route 38 minutes, route stage
-18, close stage 29 to 32, sign-off 20), and the stepping about 35 minutes
-for its ECO and 25 for its views and sign-off (run: fourth routed pass).
+takes about two hours to its final database and another 25 minutes for its
+views and sign-off (detailed route 38 minutes, route stage 18, in the
+fourth routed pass; clock trim 18, close stage 15 and sign-off 21 in the
+fifth), and the stepping about 54 minutes for its ECO and 25 for its views
+and sign-off (run: fifth routed pass).
 It runs outside continuous integration. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which sign-off's `record` check compares with,
 after a change that moves the figures.
