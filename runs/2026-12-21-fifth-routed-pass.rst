@@ -230,4 +230,15 @@ insertion pending as in the base::
     supply_macros: 116089 supply segments on 2 nets, 5 vias and 10 SRAMs compared, 0 differences
     clk: 4830 sinks, insertion 3.385 ns at u_plane_accum/written_word4[15]$_DFF_P_/CLK, earliest 2.779 ns at u_ram_seg3/rd_data[30]$_DFFE_PP_/CLK, skew 0.606 ns, clock transition 0.679 ns at clock_rebalance_80/A
 
-No release run was made in this pass.
+Release runs
+------------
+
+``signoff run --release`` on both configurations of commit 39468e5, in a
+clean checkout of it with the build folder of this pass (both on eight
+threads, side by side)::
+
+    SIGNOFF FAIL drv (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS drv_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed on both, and the base's goal failed on the die
+area alone.

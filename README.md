@@ -122,12 +122,13 @@ the rows removed, sign-off of the same database passed.
 
 ## Release
 
-Release 1.0 has not been made. The base does not sign off: its die-area
-goal fails (4.386 mm2 against 3.47 mm2), and a release run of `drv` ends in
-SIGNOFF FAIL on that goal, as the last one did at commit 729a91c. No
-release run was made of the fifth routed pass. The stepping revision
-signs off (SIGNOFF PASS, run: fifth routed pass). The flow and constraints
-of the figures above are those of commit 6106bfb, with the trim stage's
+Release 1.0 has not been made, since the base does not sign off.
+`signoff run --release` was run on both configurations of commit 39468e5
+from a clean checkout of it, on the databases of the fifth routed pass:
+`drv_eco` ended in SIGNOFF PASS with 31 checks passed, the record among
+them, and `drv` in SIGNOFF FAIL with 29 passed and only its goals failed,
+on the die area (4.386 mm2 against 3.47 mm2). The flow and constraints of
+the figures above are those of commit 6106bfb, with the trim stage's
 summary line fixed after it.
 
 ## Using the repository
