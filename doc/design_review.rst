@@ -202,8 +202,12 @@ layout and reports of the second routed pass.
        transition limit and takes out the delay cells that give back their
        delay: clock transition 0.667 ns, skew 0.610 ns and insertion 3.368
        ns on the final database. Trimming further stops at 3.27 ns behind
-       the accumulator's clock gate, so insertion stays open.
-     - runs: third and fifth routed passes, own clock check
+       the accumulator's clock gate, and a hub and trunk for each side of
+       the clock port made the latest branch later on global-route
+       parasitics (3.465 and 3.516 ns against 3.372 ns), so insertion
+       stays open.
+     - runs: third and fifth routed passes, clock tree by sides, own clock
+       check
    * - P3
      - 8,327 antenna diodes, a quarter of the logic cells, and most slew
        misses on SRAM input nets with up to six diodes. ``seg_wr_data[159]``

@@ -791,7 +791,16 @@ the fourth pass's route this took the clock transition to 0.692 ns and clk
 insertion from 3.449 to 3.375 ns with 5 delay cells out. Trimming the
 latest branches down to the insertion limit was tried and does not reach
 it: the branch behind the accumulator's clock gate has no delay cell left
-at 3.27 ns (run: fifth routed pass). The stock tree builder balanced the gated subtrees by putting about
+at 3.27 ns (run: fifth routed pass). With every delay cell's delay taken
+off, the branches behind that gate and the far groups of the south strip
+would still end at 3.05 to 3.07 ns. A hub for each side of the clock port
+in every band, fed from one trunk for each band or from one trunk for each
+side, made the latest branch later on global-route parasitics (3.465 and
+3.516 ns against 3.372 ns). Nine trunks slowed the port's driver, and one
+trunk for each band gained 0.08 ns on a plain global route that the
+global-route stage's repair took back (run: clock tree by sides).
+
+The stock tree builder balanced the gated subtrees by putting about
 1.5 ns of buffers ahead of every ungated register, which gave 5.4 ns of
 insertion and 1.4 ns of skew (run: first clock tree). ``ring_clk`` has 74
 flops at the west end of the north band and keeps the tree builder's tree,

@@ -305,6 +305,26 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 313,987 without taps
      - fifth routed pass
 
+   * - clock tree by sides, B: a trunk and a hub for each side of a band
+     - global route
+     - -0.131
+     - -0.23
+     - 0.038
+     - 0
+     - -
+     - -
+     - clock tree by sides
+
+   * - clock tree by sides, C: a trunk for each band, a hub for each side
+     - global route
+     - -0.241
+     - -0.43
+     - 0.010
+     - 0
+     - -
+     - -
+     - clock tree by sides
+
 Records
 -------
 
@@ -325,3 +345,4 @@ Records
    2026-12-21-close-stage-trials
    2026-12-21-fourth-routed-pass
    2026-12-21-fifth-routed-pass
+   2026-12-22-clock-tree-by-sides
