@@ -21,8 +21,10 @@ pass; flow of commit 6106bfb) the base ended in SIGNOFF OPEN, with every
 sign-off check passed, setup, hold, slew, antennas, DRC and LVS among
 them, and only the die-area goal open. The stepping revision `drv_eco`
 ended in SIGNOFF PASS. The own checks miss the clock tree's insertion
-(3.368 ns against 3.0 ns) and the utilization. Each miss stands in
-`signoff/pending` with its figure.
+(3.368 ns against 3.0 ns) and the utilization. Without any delay cell the
+present tree's latest branches would still end at 3.05 to 3.07 ns, and two
+other arrangements of its hubs and trunks ended later (run: clock tree by
+sides). Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
