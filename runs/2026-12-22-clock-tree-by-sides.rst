@@ -39,7 +39,7 @@ fifth routed pass). Even so, 192 sinks stay over 3.0 ns:
    * - ``clock_trunk_gates``, ``u_accum_gate``, ``clock_band_15``, repeater,
        ``clock_tap_41`` or ``_43``, leaf
      - 161
-     - 3.05 ns
+     - 3.056 ns
    * - ``clock_trunk_band_0``, repeater, ``clock_band_13`` (hub), ``clock_feed_13``,
        ``clock_tap_37``, leaf
      - 25
@@ -47,7 +47,7 @@ fifth routed pass). Even so, 192 sinks stay over 3.0 ns:
    * - ``clock_trunk_band_0``, repeater, ``clock_band_10`` (hub), ``clock_feed_10``,
        ``clock_tap_30``, leaf
      - 6
-     - 3.00 ns
+     - 3.002 ns
 
 So the present tree cannot reach 3.0 ns by removing delay cells. The two
 branch kinds that set the floor are the branch behind the accumulator's
@@ -117,7 +117,8 @@ Conclusion
 Both trials spread the same stages differently, and neither gained more
 than 0.08 ns, where the limit needs over 0.37 ns. The gated branches cost
 a clock gate (0.54 ns) and a run across a macro row on top of the ungated
-ones, and they set the floor at about 3.05 ns. Not tried: turning the
+ones, and with the south strip's feeds they set the floor at 3.056 to
+3.066 ns. Not tried: turning the
 south macro row so that its output pins face band 1, which would move the
 strip's registers closer to the port, and a second gate for the
 accumulator's registers in band 1. The insertion stays open with the fifth
