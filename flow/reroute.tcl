@@ -92,7 +92,8 @@ proc extract_routed {name} {
 # load, found on the gcells that the net's guides cover, outside the macros.
 # A point halfway between the driver and the centre of the loads fell above
 # a macro, and the legalised repeater then drove 1,772 um round two macros
-# (clock_trunk_band_0_net, 0.848 to 0.940 ns; clock trim, first trial).
+# (clock_trunk_band_0_net, 0.848 to 0.940 ns; run: fifth routed pass, trim
+# trial A).
 # Returns the point in database units and the route's length in gcells.
 proc route_midpoint {net driver loads} {
     global block

@@ -295,7 +295,7 @@ proc merged_span {inst} {
 # the one with the largest delay whose sinks all stay at or above the floor
 # once it is gone; the sinks behind it are then taken to be earlier by 0.6
 # of that delay. Without a delay cell, its driver drives the cell's wire too:
-# on the first trial the sinks moved by 0.41 to 0.82 of the delays taken
+# in trim trial B the sinks moved by 0.41 to 0.82 of the delays taken
 # out, 0.60 at the median (82 cells; max 3.449 to 3.288 ns against 2.958
 # estimated). So the steps run in rounds of up to two, each routed and
 # extracted before the next, until the latest sink is at the target or has
