@@ -228,12 +228,15 @@ foreach pin $sram_pins {
 
 # band buffers
 # The taps and SRAM buffers of a band take theirs from a hub amid them, one
-# for up to 6 taps, or from the point where the trunk enters the band if
-# that is nearer. A band buffer far from its taps drives a feed buffer
-# beside them. The trunks to the bands below a macro row come down the
-# channel that is clear through every row above, and a hub at the taps'
+# for up to 6 taps. A band buffer far from its taps drives a feed buffer
+# beside them. The trunk to the strip under the last macro row comes down
+# the one channel that is clear through every row, and a hub at the taps'
 # centre sent the far side's branch back along the trunk's own run (run:
-# clock tree by sides).
+# clock tree by sides), so there a band buffer whose taps are nearer to the
+# channel than to the hub stands in the channel. Band 1's trunk, sent down
+# the channel as well, ended on 812 um of met2 and met1 there after the
+# route stage's antenna round, since the channel's met4 is full of signals
+# (run: sixth routed pass).
 
 # the x of the channel clear of macros above a band that is nearest to x
 proc channel_x {band x} {
@@ -284,7 +287,10 @@ dict for {band items} $band_groups {
     lassign [lindex $bands $band] bottom top
     set margin [ord::microns_to_dbu 10]
     set hub [list $x [expr {min(max($y, $bottom + $margin), $top - $margin)}]]
-    set channel [list [channel_x $band $x] [lindex $hub 1]]
+    set channel $hub
+    if {$band == 0} {
+        set channel [list [channel_x $band $x] [lindex $hub 1]]
+    }
     foreach group [split_group $items band_fits] {
         set pins [lmap item $group {lindex $item 0}]
         lassign [group_centre $group] x y
