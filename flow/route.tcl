@@ -7,16 +7,6 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# layers as in the global-route stage
-# the antenna round routes its nets again globally, and without the clock's
-# layers this session put clock_trunk_band_1 on 812 um of met1 and met2,
-# which took its transition from below the limit to 1.187 ns (run: sixth
-# routed pass)
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-foreach {layer adjustment} $groute_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
 # antennas
 # the global-route stage put in the diodes that its wires called for. What
 # the routed wires still break gets one more round here: each round routes
