@@ -61,16 +61,16 @@ proc register_pins {net} {
 }
 
 # tree sizes
-# a leaf buffer or a clock gate drives up to 20 registers within 100 um, a
-# tap buffer up to 8 leaves within 500 um, and a band buffer up to 6 taps
-# within 500 um. Smaller taps or leaves, or larger band groups, all ended
-# later at the slow corner.
+# a leaf buffer drives up to 20 registers within 100 um, a tap buffer up to
+# 8 leaves within 500 um, and a band buffer up to 6 taps within 500 um.
+# Smaller taps or leaves, or larger band groups, all ended later at the slow
+# corner.
 proc leaf_fits {items} {
     return [expr {[llength $items] <= 20 && [span $items] <= [ord::microns_to_dbu 100]}]
 }
 
 proc tap_fits {items} {
-    return [expr {[llength $items] <= 8 && [span $items] <= [ord::microns_to_dbu 500]}]
+    return [expr {[span $items] <= [ord::microns_to_dbu 500] && [llength [split_group $items leaf_fits]] <= 8}]
 }
 
 proc band_fits {items} {
@@ -132,88 +132,44 @@ proc band_of {y} {
 }
 
 # clock gates
-# Each gate is copied until every copy drives one leaf of its registers from
-# beside them, and the copies hang from the taps in place of leaf buffers.
-# A single gate ahead of its own band buffers put the gate's delay (0.54 ns)
-# and a run across a macro row on top of an ungated branch, and set the
-# insertion (run: clock tree by sides). The copies share the gate's enable
-# and test enable.
+# a gate is large when its registers fill more than one tap
 set gates {}
+set large_gates {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] ne "NULL"} {
         if {[[$inst findITerm CLK] getNet] ne $clock_net} {
             error "cts: [$inst getName] is not clocked from clk"
         }
         lappend gates $inst
-    }
-}
-
-set band_leaves {}
-set copy_count 0
-foreach gate $gates {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set by_band {}
-    foreach item [register_pins $gated_net] {
-        dict lappend by_band [band_of [lindex $item 2]] $item
-    }
-    set copy $gate
-    dict for {band items} $by_band {
-        foreach leaf [split_group $items leaf_fits] {
-            if {$copy eq "NULL"} {
-                set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copy_count]
-                set net [odb::dbNet_create $block [$gated_net getName]_copy_$copy_count]
-                $net setSigType CLOCK
-                foreach name {CLK GATE SCE} {
-                    [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
-                }
-                [$copy findITerm GCLK] connect $net
-                foreach item $leaf {
-                    [lindex $item 0] disconnect
-                    [lindex $item 0] connect $net
-                }
-                incr copy_count
-            }
-            set location [group_centre $leaf]
-            $copy setLocation {*}$location
-            $copy setPlacementStatus PLACED
-            dict lappend band_leaves $band [list [list gate $copy] {*}$location]
-            set copy NULL
+        set registers [register_pins [[$inst findITerm GCLK] getNet]]
+        if {[llength [split_group $registers tap_fits]] > 1} {
+            lappend large_gates $inst
         }
     }
 }
 
 # taps and leaves
-# the ungated registers of each band are halved into leaves, and the leaves
-# and gates of a band into taps
-set band_registers {}
-foreach item [register_pins $clock_net] {
-    dict lappend band_registers [band_of [lindex $item 2]] $item
-}
-dict for {band items} $band_registers {
-    foreach leaf [split_group $items leaf_fits] {
-        dict lappend band_leaves $band [list [list registers [lmap item $leaf {lindex $item 0}]] {*}[group_centre $leaf]]
-    }
-}
-
+# the registers of each clock net are split by band, then halved into taps
+# and each tap into leaves
 set band_groups {}
 set tap_count 0
 set leaf_count 0
-dict for {band leaves} $band_leaves {
-    foreach tap [split_group $leaves tap_fits] {
-        set tap_buffer [add_buffer $clock_buffer clock_tap_$tap_count $clock_net {} [group_centre $tap]]
-        set tap_net [[$tap_buffer findITerm X] getNet]
-        incr tap_count
-        foreach leaf $tap {
-            lassign [lindex $leaf 0] kind load
-            if {$kind eq "gate"} {
-                [$load findITerm CLK] disconnect
-                [$load findITerm CLK] connect $tap_net
-            } else {
-                add_buffer $clock_buffer clock_leaf_$leaf_count $tap_net $load [lrange $leaf 1 2]
+foreach net [concat $clock_net [lmap gate $gates {[$gate findITerm GCLK] getNet}]] {
+    set by_band {}
+    foreach item [register_pins $net] {
+        dict lappend by_band [band_of [lindex $item 2]] $item
+    }
+    dict for {band items} $by_band {
+        foreach tap [split_group $items tap_fits] {
+            set tap_buffer [add_buffer $clock_buffer clock_tap_$tap_count $net {} [group_centre $tap]]
+            incr tap_count
+            foreach leaf [split_group $tap leaf_fits] {
+                add_buffer $clock_buffer clock_leaf_$leaf_count [[$tap_buffer findITerm X] getNet] \
+                    [lmap item $leaf {lindex $item 0}] [group_centre $leaf]
                 incr leaf_count
             }
+            dict lappend band_groups [list $net $band] [list [$tap_buffer findITerm A] {*}[group_centre $tap]]
         }
-        dict lappend band_groups $band [list [$tap_buffer findITerm A] {*}[group_centre $tap]]
     }
 }
 
@@ -223,97 +179,64 @@ foreach pin $sram_pins {
     set location [centre [$pin getBBox]]
     set sram_clock [add_buffer $sram_buffer clock_sram_$sram_count $clock_net [list $pin] $location]
     incr sram_count
-    dict lappend band_groups [band_of [lindex $location 1]] [list [$sram_clock findITerm A] {*}$location]
+    dict lappend band_groups [list $clock_net [band_of [lindex $location 1]]] \
+        [list [$sram_clock findITerm A] {*}$location]
 }
 
 # band buffers
-# The taps and SRAM buffers of a band take theirs from a hub amid them, one
-# for up to 6 taps. A band buffer far from its taps drives a feed buffer
-# beside them. The trunk to the strip under the last macro row comes down
-# the one channel that is clear through every row, and a hub at the taps'
-# centre sent the far side's branch back along the trunk's own run (run:
-# clock tree by sides), so there a band buffer whose taps are nearer to the
-# channel than to the hub stands in the channel. Band 1's trunk, sent down
-# the channel as well, ended on 812 um of met2 and met1 there after the
-# route stage's antenna round, since the channel's met4 is full of signals
-# (run: sixth routed pass).
-
-# the x of the channel clear of macros above a band that is nearest to x
-proc channel_x {band x} {
-    global block bands core
-    set top [lindex $bands $band 1]
-    set free [list [list [$core xMin] [$core xMax]]]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {![[$inst getMaster] isBlock] || [$box yMin] < $top} {
-            continue
-        }
-        set remaining {}
-        foreach span $free {
-            lassign $span left right
-            if {[$box xMax] <= $left || [$box xMin] >= $right} {
-                lappend remaining $span
-                continue
-            }
-            if {[$box xMin] > $left} {
-                lappend remaining [list $left [$box xMin]]
-            }
-            if {[$box xMax] < $right} {
-                lappend remaining [list [$box xMax] $right]
-            }
-        }
-        set free $remaining
+# one for each band of a net, or more where a band has many taps. Gated taps
+# take theirs beside the gate, which stays where placement put it. Ungated
+# taps and the SRAM buffers take theirs from a hub amid them in their band,
+# and a band buffer far from its taps drives a feed buffer beside them.
+# Gated taps in another band get no feed buffer: as a stage of its own it
+# made that branch the latest and raised the balance target from 3.107 to
+# 3.407 ns, and halfway between gate and taps the buffer left the gate to
+# drive the first half, 3.993 ns.
+set band_hubs {}
+dict for {key items} $band_groups {
+    lassign $key net band
+    if {$net eq $clock_net} {
+        lassign [group_centre $items] x y
+        lassign [lindex $bands $band] bottom top
+        set margin [ord::microns_to_dbu 10]
+        dict set band_hubs $band [list $x [expr {min(max($y, $bottom + $margin), $top - $margin)}]]
     }
-    set best $x
-    set best_distance inf
-    foreach span $free {
-        lassign $span left right
-        set nearest [expr {min(max($x, $left), $right)}]
-        if {$nearest != $x} {
-            set nearest [expr {($left + $right) / 2}]
-        }
-        if {abs($nearest - $x) < $best_distance} {
-            set best $nearest
-            set best_distance [expr {abs($nearest - $x)}]
-        }
-    }
-    return $best
 }
 
 set feed_distance [ord::microns_to_dbu 500]
 set band_count 0
-dict for {band items} $band_groups {
-    lassign [group_centre $items] x y
-    lassign [lindex $bands $band] bottom top
-    set margin [ord::microns_to_dbu 10]
-    set hub [list $x [expr {min(max($y, $bottom + $margin), $top - $margin)}]]
-    set channel $hub
-    if {$band == 0} {
-        set channel [list [channel_x $band $x] [lindex $hub 1]]
-    }
+dict for {key items} $band_groups {
+    lassign $key net band
     foreach group [split_group $items band_fits] {
         set pins [lmap item $group {lindex $item 0}]
-        lassign [group_centre $group] x y
-        set location $hub
-        if {abs($x - [lindex $channel 0]) < abs($x - [lindex $hub 0])} {
-            set location $channel
+        if {$net eq $clock_net} {
+            set location [dict get $band_hubs $band]
+            lassign [group_centre $group] x y
+            if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > $feed_distance} {
+                set feed [add_buffer $clock_buffer clock_feed_$band_count $net $pins [group_centre $group]]
+                set pins [list [$feed findITerm A]]
+            }
+        } else {
+            set location [[[$net getFirstOutput] getInst] getLocation]
         }
-        if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > $feed_distance} {
-            set feed [add_buffer $clock_buffer clock_feed_$band_count $clock_net $pins [group_centre $group]]
-            set pins [list [$feed findITerm A]]
-        }
-        add_buffer $clock_buffer clock_band_$band_count $clock_net $pins $location
+        add_buffer $clock_buffer clock_band_$band_count $net $pins $location
         incr band_count
     }
 }
 
 # trunks
-# a clock buffer beside the port drives the run to each band
+# clock buffers beside the port drive the runs to the large gates and to
+# each band, so that the gates' run carries no other load
 set port_location [list [lindex [centre [[$block findBTerm clk] getBBox]] 0] \
     [expr {[$core yMax] - [ord::microns_to_dbu 10]}]]
 set trunk_loads {}
 foreach pin [$clock_net getITerms] {
-    dict lappend trunk_loads band_[band_of [lindex [[$pin getInst] getLocation] 1]] $pin
+    set inst [$pin getInst]
+    if {$inst in $large_gates} {
+        dict lappend trunk_loads gates $pin
+    } else {
+        dict lappend trunk_loads band_[band_of [lindex [$inst getLocation] 1]] $pin
+    }
 }
 dict for {name pins} $trunk_loads {
     add_buffer $clock_buffer clock_trunk_$name $clock_net $pins $port_location
@@ -349,14 +272,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # balance
-# only branches more than 0.5 ns ahead of the latest are delayed here. On
-# placement parasitics the branches across the macro rows look up to 0.5 ns
-# earlier than they route, so a full balance made them the latest by that
-# much; the global-route stage balances the rest on routed wires.
-balance_clock_tree clock_delay_ {estimate_parasitics -placement} 12 0.5
+balance_clock_tree clock_delay_ {estimate_parasitics -placement} 12
 set delay_count $::balance_delay_count
 set tree_cells [expr {[llength [$block getInsts]] - $initial_cells}]
-puts "cts: $copy_count gate copies, $leaf_count leaves, $tap_count taps, $band_count band buffers, $delay_count delay cells"
+puts "cts: $leaf_count leaves, $tap_count taps, $band_count band buffers, $delay_count delay cells"
 report_timing_summary
 
 # timing repair
