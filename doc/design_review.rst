@@ -204,10 +204,13 @@ layout and reports of the second routed pass.
        ns on the final database. Trimming further stops at 3.27 ns behind
        the accumulator's clock gate, and a hub and trunk for each side of
        the clock port made the latest branch later on global-route
-       parasitics (3.465 and 3.516 ns against 3.372 ns), so insertion
-       stays open.
-     - runs: third and fifth routed passes, clock tree by sides, own clock
-       check
+       parasitics (3.465 and 3.516 ns against 3.372 ns). A copy of each
+       clock gate at every leaf of its registers ended at 3.038 ns on the
+       routed wires, but the repeaters that two 2.4 mm trunks then needed
+       for the transition limit took it to 3.335 ns with 0.806 ns of skew,
+       so it was not kept and insertion stays open.
+     - runs: third and fifth routed passes, clock tree by sides, clock gate
+       copies, sixth routed pass, own clock check
    * - P3
      - 8,327 antenna diodes, a quarter of the logic cells, and most slew
        misses on SRAM input nets with up to six diodes. ``seg_wr_data[159]``

@@ -798,7 +798,13 @@ in every band, fed from one trunk for each band or from one trunk for each
 side, made the latest branch later on global-route parasitics (3.465 and
 3.516 ns against 3.372 ns). Nine trunks slowed the port's driver, and one
 trunk for each band gained 0.08 ns on a plain global route that the
-global-route stage's repair took back (run: clock tree by sides).
+global-route stage's repair took back (run: clock tree by sides). A copy of
+each clock gate at every leaf of its registers, fed from the taps like a
+leaf buffer, with the placement-stage balance only for branches over 0.5
+ns early, ended at 3.038 ns on the routed wires. Its trunks to the two
+southern bands then reached 0.80 and 0.85 ns of transition, and their
+repeaters took the insertion to 3.335 ns and the skew to 0.806 ns, so that
+tree was not kept (runs: clock gate copies, sixth routed pass).
 
 The stock tree builder balanced the gated subtrees by putting about
 1.5 ns of buffers ahead of every ungated register, which gave 5.4 ns of

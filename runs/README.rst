@@ -325,6 +325,56 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - clock tree by sides
 
+   * - clock gate copies, D: a gate copy at each leaf
+     - global route
+     - -0.277
+     - -0.51
+     - 0.041
+     - not read
+     - -
+     - -
+     - clock gate copies
+
+   * - clock gate copies, F: D, placement-stage balance to 0.5 ns
+     - global route
+     - -0.087
+     - -0.17
+     - 0.026
+     - 77
+     - -
+     - -
+     - clock gate copies
+
+   * - clock gate copies, H: F, band buffers at the channel where nearer
+     - global route
+     - -0.197
+     - -0.39
+     - 0.021
+     - 0
+     - -
+     - -
+     - clock gate copies
+
+   * - sixth routed pass, first attempt (trial H's tree)
+     - clock trim (own extraction)
+     - 0.206 at detailed route
+     - 0
+     - 0.065 at detailed route
+     - 0
+     - -
+     - -
+     - sixth routed pass
+
+   * - sixth routed pass, second attempt (channel in the south strip only)
+     - clock trim (own extraction)
+     - 0.279 at detailed route
+     - 0
+     - 0.051 at detailed route
+     - 0
+     - -
+     - -
+     - sixth routed pass
+
 Records
 -------
 
@@ -346,3 +396,5 @@ Records
    2026-12-21-fourth-routed-pass
    2026-12-21-fifth-routed-pass
    2026-12-22-clock-tree-by-sides
+   2026-12-22-clock-gate-copies
+   2026-12-22-sixth-routed-pass

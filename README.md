@@ -24,7 +24,10 @@ ended in SIGNOFF PASS. The own checks miss the clock tree's insertion
 (3.368 ns against 3.0 ns) and the utilization. Without any delay cell the
 present tree's latest branches would still end at 3.05 to 3.07 ns, and two
 other arrangements of its hubs and trunks ended later (run: clock tree by
-sides). Each miss stands in `signoff/pending` with its figure.
+sides). A tree with a copy of each clock gate at every leaf ended at 3.038
+ns on the routed wires, but the repeaters that its trunks needed for the
+clock transition limit took it to 3.335 ns with 0.806 ns of skew, so it
+was not kept (run: sixth routed pass). Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
