@@ -69,6 +69,13 @@ trunk. It made four copies::
 
 The clock tree stage's balance target on placement parasitics fell from
 2.973 ns (fifth routed pass) to 2.901 ns, with 208 delay cells against
-213. The global-route stage, whose balance target predicted the fifth
-pass's routed insertion, was started but not read, and nothing was
-routed. The flow is unchanged.
+213. The global-route stage, whose balance target had predicted the fifth
+pass's routed insertion to within 4 ps, then balanced to 3.114 ns against
+3.372 ns, with 80 delay cells::
+
+    balance: round 0, 52 branches end early against 3.114 ns
+    groute: 80 delay cells from the clock balance
+
+Nothing was routed, so the trim stage's repeaters and the routed insertion
+of this tree are not known, and the flow is unchanged. Routing it in full
+comes next, with the trim target under 3.0 ns.
