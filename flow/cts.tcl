@@ -148,46 +148,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# gate copies by band
-# a large gate's registers in another band than the gate's, where they fill
-# at least two taps, take a copy of the gate placed amid them, with the
-# gate's enable and test enable, clocked from that band's trunk. Without
-# them the accumulator's registers in band 1 were reached across the middle
-# macro row after the gate's 0.5 ns, the latest branch of the fifth routed
-# pass; with them the global-route stage balanced to 3.114 ns against
-# 3.372 ns (run: clock branches)
-set gate_copies {}
-foreach gate $large_gates {
-    set gate_band [band_of [lindex [$gate getLocation] 1]]
-    set by_band {}
-    foreach item [register_pins [[$gate findITerm GCLK] getNet]] {
-        dict lappend by_band [band_of [lindex $item 2]] $item
-    }
-    dict for {band items} $by_band {
-        if {$band == $gate_band || [llength [split_group $items tap_fits]] < 2} {
-            continue
-        }
-        set name [$gate getName]_band_$band
-        set copy [odb::dbInst_create $block [$gate getMaster] $name]
-        foreach term {GATE SCE} {
-            [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
-        }
-        [$copy findITerm CLK] connect $clock_net
-        set net [odb::dbNet_create $block ${name}_gclk]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        foreach item $items {
-            [lindex $item 0] disconnect
-            [lindex $item 0] connect $net
-        }
-        $copy setLocation {*}[group_centre $items]
-        $copy setPlacementStatus PLACED
-        lappend gates $copy
-        lappend gate_copies $copy
-        puts "cts: $name takes [llength $items] registers in band $band"
-    }
-}
-
 # taps and leaves
 # the registers of each clock net are split by band, then halved into taps
 # and each tap into leaves
