@@ -11,19 +11,18 @@ set_thread_count $thread_count
 # clock net over 0.70 ns gets a clkbuf_16 halfway along its route. A
 # repeater adds about 0.1 to 0.2 ns to the sinks behind it (up to 3.539 ns
 # against 3.449 ns before; trim trials), so delay cells come out of those
-# branches until no sink is later than the latest before the repeaters,
-# or than 2.95 ns for the insertion limit of 3.0 ns. On the fifth routed
-# pass that limit could not be trimmed to: the branch behind the
-# accumulator's clock gate had no delay cell left at 3.27 ns, skew rose to
-# 0.742 ns after one round, and drivers that took over a removed cell's wire
-# broke the transition limit (clock_band_31_net 0.885 ns; run: fifth routed
-# pass). The gate copies by band took that branch's registers in band 1
-# off the gate, and a removal that would join pins over 500 um is skipped.
+# branches until no sink is later than the latest before the repeaters.
+# Taking delay cells out of the latest branches for the insertion limit of
+# 3.0 ns was tried and is not done: the branch behind the accumulator's
+# clock gate has none left at 3.27 ns, skew rose to 0.742 ns after one
+# round, and drivers that took over a removed cell's wire broke the
+# transition limit (clock_band_31_net 0.885 ns; run: fifth routed pass).
 set trim_build $build/trim
 set reroute_build $trim_build
 file mkdir $trim_build
 
-# targets, with a margin for the rerouted wires
+# targets, with a margin for the rerouted wires; the insertion target is
+# the latest sink before the repeaters
 set floor_insertion 2.35
 set target_transition 0.70
 # a delay cell whose removal would join pins over a longer span stays, since
@@ -216,12 +215,7 @@ proc route_clock_changes {name new_insts nets} {
     route_changes $name
 }
 
-# the insertion target is the latest sink before the repeaters, and at most
-# 2.95 ns, 50 ps under the insertion limit of 3.0 ns for the rerouted
-# wires: with the gate copies by band only the strip's branch was left over
-# 2.95 ns without delay cells (run: clock branches)
-set insertion_limit_target 2.95
-set target_insertion [expr {min([report_clock "routed"], $insertion_limit_target)}]
+set target_insertion [report_clock "routed"]
 
 # repeaters
 # a clock net over the transition target gets a clkbuf_16 halfway along its
