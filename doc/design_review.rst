@@ -211,9 +211,16 @@ layout and reports of the second routed pass.
        so it was not kept. On the routed wires, twice the spacing on the
        long clock nets put them on met1 where the channels' met4 is full,
        and taking taps out of the latest branches stopped at 3.475 ns
-       behind the accumulator's gate, so insertion stays open.
+       behind the accumulator's gate. Copies of the large gates in the
+       other bands ended at 3.558 and 3.437 ns once the trunks to the two
+       southern bands took their repeaters. Taps that drive 40 registers
+       without leaf buffers took the insertion to 3.072 ns and the skew to
+       0.536 ns, but broke sign-off's 150 ps clock pin transition at
+       typical on 178 pins and left setup at +0.016 ns, so that tree was
+       not kept either. Insertion stays open.
      - runs: third and fifth routed passes, clock tree by sides, clock gate
-       copies, sixth routed pass, clock trim trials, own clock check
+       copies, sixth routed pass, clock trim trials, clock branches,
+       seventh routed pass, own clock check
    * - P3
      - 8,327 antenna diodes, a quarter of the logic cells, and most slew
        misses on SRAM input nets with up to six diodes. ``seg_wr_data[159]``

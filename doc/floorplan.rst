@@ -806,6 +806,23 @@ southern bands then reached 0.80 and 0.85 ns of transition, and their
 repeaters took the insertion to 3.335 ns and the skew to 0.806 ns, so that
 tree was not kept (runs: clock gate copies, sixth routed pass).
 
+In the seventh pass, copies of the large gates by band ended at 3.558 ns
+(one copy a band, clocked from that band's trunk) and 3.437 ns (copies of
+up to four leaves within 250 um in place of taps). In both, the trunks to
+the strip and to band 1 broke the transition limit once routed (0.86 to
+0.89 ns) and took a repeater each, and the port, the trunk, its repeater
+and band 1's band buffer took 2.2 ns, since the run to band 1's hub goes
+through the middle row's east gap and comes back 400 um west. No clear
+channel can run through the three rows below the clock port: with three
+683 um macros in a row of 2,351 um, the middle macro covers the centre
+line wherever it stands. Taps that drive up to 40 registers within 250 um
+without leaf buffers, with 12 taps to a band buffer and no feed buffers,
+took one stage off every branch: the insertion fell to 3.072 ns with
+0.536 ns of skew after the trim stage. Their registers' clock pins then
+reached 167 ps of transition at the typical corner, over sign-off's 150
+ps on 178 pins, and setup slack fell to +0.016 ns, so the flow keeps the
+taps of leaf buffers (run: seventh routed pass).
+
 The stock tree builder balanced the gated subtrees by putting about
 1.5 ns of buffers ahead of every ungated register, which gave 5.4 ns of
 insertion and 1.4 ns of skew (run: first clock tree). ``ring_clk`` has 74

@@ -405,6 +405,46 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - clock trim trials
 
+   * - seventh pass, A: one gate copy a band
+     - clock trim (own extraction)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - seventh routed pass
+
+   * - seventh pass, T3: gate copies in place of taps
+     - clock trim (own extraction)
+     - 0.148 at global route
+     - 0
+     - 0.036 at global route
+     - -
+     - -
+     - -
+     - seventh routed pass
+
+   * - seventh pass, clock tree trials T1, T2, T6, T8 to T10
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - seventh routed pass
+
+   * - seventh pass, T9b: taps that drive 40 registers (sign-off fails clock slew at tt)
+     - sign-off
+     - 0.016
+     - 0
+     - 0.024
+     - -
+     - clean
+     - 299,468
+     - seventh routed pass
+
 Records
 -------
 
@@ -429,3 +469,5 @@ Records
    2026-12-22-clock-gate-copies
    2026-12-22-sixth-routed-pass
    2026-12-22-clock-trim-trials
+   2026-12-22-clock-branches
+   2026-12-22-seventh-routed-pass

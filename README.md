@@ -29,7 +29,11 @@ ns on the routed wires, but the repeaters that its trunks needed for the
 clock transition limit took it to 3.335 ns with 0.806 ns of skew, so it
 was not kept (run: sixth routed pass). On the routed wires, neither
 wider spacing on the long clock nets nor taking tap buffers out of the
-latest branches came under 3.0 ns (run: clock trim trials). Each miss
+latest branches came under 3.0 ns (run: clock trim trials). Taps that
+drive 40 registers without leaf buffers took the insertion to 3.072 ns
+but broke sign-off's clock pin transition at the typical corner, and
+copies of the clock gates in the southern bands ended later than the
+present tree, so neither was kept (run: seventh routed pass). Each miss
 stands in `signoff/pending` with its figure.
 
 ## Targets and results
