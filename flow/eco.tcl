@@ -448,6 +448,7 @@ foreach inst $driver_holds {
 # is longer on the routed block than in the resizer's estimate, so it gets a
 # buf_8 halfway between its driver and the centre of its loads
 set repeaters 0
+set refused {}
 foreach name [report_transitions] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -481,11 +482,19 @@ foreach name [report_transitions] {
     }
     set units [$block getDbUnitsPerMicron]
     set location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]]
-    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_8 -location $location \
-        -buffer_name repeater_$repeaters -net_name repeater_${repeaters}_net
+    # insert_buffer refused two nets of one driver and one load on the
+    # seventh routed pass's base (RSZ-3003 on net4310, behind a port buffer,
+    # and net4816, between two wire buffers), which stopped the stepping;
+    # such a net is listed and left to the repair that follows
+    if {[catch {insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_8 -location $location \
+            -buffer_name repeater_$repeaters -net_name repeater_${repeaters}_net} message]} {
+        puts "eco: no repeater on [$net getName]: $message"
+        lappend refused [$net getName]
+        continue
+    }
     incr repeaters
 }
-puts "eco: $repeaters repeaters on long wires"
+puts "eco: $repeaters repeaters on long wires, [llength $refused] nets refused"
 repair_design -slew_margin 10
 report_transitions 30
 

@@ -233,10 +233,23 @@ Next
 
 * Taps that drive their registers with a transition at the registers
   under 150 ps at tt_025C_1v80, sized by the transition and not by a
-  count; a tap of up to 30 registers within 200 um set a clock tree stage
-  target of 3.096 ns, since the gates then drove more band buffers.
+  count, with the gates' band buffers kept to the fifth pass's number.
+  Taps of up to 30 registers within 200 um (T11, flow of commit a1a3376
+  with that size, 265 taps and 57 band buffers) set a clock tree stage
+  target of 3.096 ns and a global-route stage target of 3.483 ns, since
+  the gates then drove more band buffers; that run was stopped in its
+  route stage.
 * A copy of the sweep engine's and the accumulator's gates for band 1 at
   the mouth of the middle row's gap nearest their registers, so that the
   band nets across that row need no repeater.
-* The stepping ECO's long-wire step to skip a net where ``insert_buffer``
-  fails, with the net listed.
+* The stepping ECO's long-wire step now lists and skips a net where
+  ``insert_buffer`` fails (commit after a1a3376's revert). Run by hand on
+  this pass's base with the guard, the ECO passed both refused nets
+  (``net4310``, behind a port buffer, and ``net4816``, between two wire
+  buffers, each of one driver and one load) with 5 repeaters placed, and
+  ran on through its repair, routing and antenna rounds (hold at
+  ff_n40C_1v95 +0.013 ns, 18 nets over 0.70 ns on its own extraction). It
+  stopped in its second transition check, where rerouting found that the
+  guides of ``net4551`` miss its driver, so the stepping of this base was
+  still not built. The fifth pass's base, which the flow builds, met
+  neither stop.
