@@ -69,11 +69,13 @@ proc early_loads {net target} {
 }
 
 # delay cells named prefix0, prefix1 and so on, in up to the given rounds,
-# with the parasitics estimated again by the given command after each
-proc balance_clock_tree {prefix estimate rounds} {
+# with the parasitics estimated again by the given command after each. A
+# branch may end early by up to the allowance.
+proc balance_clock_tree {prefix estimate rounds {allowance 0.0}} {
     global delay_cells latest
     set port_net [get_nets clk]
-    set target [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $port_net] {latest_arrival $pin}]]
+    set latest_branch [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $port_net] {latest_arrival $pin}]]
+    set target [expr {$latest_branch - $allowance}]
     set delay_count 0
     for {set round 0} {$round < $rounds} {incr round} {
         array unset latest

@@ -61,20 +61,34 @@ proc register_pins {net} {
 }
 
 # tree sizes
-# a leaf buffer drives up to 20 registers within 100 um, a tap buffer up to
-# 8 leaves within 500 um, and a band buffer up to 6 taps within 500 um.
-# Smaller taps or leaves, or larger band groups, all ended later at the slow
-# corner.
-proc leaf_fits {items} {
-    return [expr {[llength $items] <= 20 && [span $items] <= [ord::microns_to_dbu 100]}]
+# a tap buffer drives up to 40 registers within 250 um itself, and a band
+# buffer up to 12 taps within 500 um. Taps of eight leaf buffers, each of
+# up to 20 registers within 100 um, put one stage more on every branch:
+# without delay cells the latest branch ended at 3.05 ns on global-route
+# parasitics (3.07 ns routed, fifth routed pass), against 2.52 ns with
+# taps that drive their registers (0.18 ns of transition at the registers
+# at the slow corner). With those taps and six taps to a band buffer, the
+# sweep engine's gate drove 14 band buffers at 0.58 ns of transition and
+# set a balance target of 3.04 ns; twelve to a band buffer took it to
+# 2.87 ns (run: seventh routed pass).
+# Sign-off holds clock pins to 150 ps of transition at the typical corner,
+# which 178 pins behind six such taps missed (up to 167 ps). Over that
+# pass's 218 taps the transition at tt fitted 21 ps + 2.56 ps a register +
+# 0.18 ps a micron of the registers' half perimeter, within 22 ps, so a tap
+# is also split where that estimate is over 125 ps.
+proc half_perimeter {items} {
+    set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+    set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
 }
 
 proc tap_fits {items} {
-    return [expr {[span $items] <= [ord::microns_to_dbu 500] && [llength [split_group $items leaf_fits]] <= 8}]
+    set transition [expr {21.0 + 2.56 * [llength $items] + 0.18 * [ord::dbu_to_microns [half_perimeter $items]]}]
+    return [expr {[llength $items] <= 40 && [span $items] <= [ord::microns_to_dbu 250] && $transition <= 125.0}]
 }
 
 proc band_fits {items} {
-    return [expr {[llength $items] <= 6 && [span $items] <= [ord::microns_to_dbu 500]}]
+    return [expr {[llength $items] <= 12 && [span $items] <= [ord::microns_to_dbu 500]}]
 }
 
 # sram clock pins
@@ -148,12 +162,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# taps and leaves
+# taps
 # the registers of each clock net are split by band, then halved into taps
-# and each tap into leaves
 set band_groups {}
 set tap_count 0
-set leaf_count 0
 foreach net [concat $clock_net [lmap gate $gates {[$gate findITerm GCLK] getNet}]] {
     set by_band {}
     foreach item [register_pins $net] {
@@ -161,13 +173,9 @@ foreach net [concat $clock_net [lmap gate $gates {[$gate findITerm GCLK] getNet}
     }
     dict for {band items} $by_band {
         foreach tap [split_group $items tap_fits] {
-            set tap_buffer [add_buffer $clock_buffer clock_tap_$tap_count $net {} [group_centre $tap]]
+            set tap_buffer [add_buffer $clock_buffer clock_tap_$tap_count $net \
+                [lmap item $tap {lindex $item 0}] [group_centre $tap]]
             incr tap_count
-            foreach leaf [split_group $tap leaf_fits] {
-                add_buffer $clock_buffer clock_leaf_$leaf_count [[$tap_buffer findITerm X] getNet] \
-                    [lmap item $leaf {lindex $item 0}] [group_centre $leaf]
-                incr leaf_count
-            }
             dict lappend band_groups [list $net $band] [list [$tap_buffer findITerm A] {*}[group_centre $tap]]
         }
     }
@@ -186,12 +194,15 @@ foreach pin $sram_pins {
 # band buffers
 # one for each band of a net, or more where a band has many taps. Gated taps
 # take theirs beside the gate, which stays where placement put it. Ungated
-# taps and the SRAM buffers take theirs from a hub amid them in their band,
-# and a band buffer far from its taps drives a feed buffer beside them.
-# Gated taps in another band get no feed buffer: as a stage of its own it
-# made that branch the latest and raised the balance target from 3.107 to
-# 3.407 ns, and halfway between gate and taps the buffer left the gate to
-# drive the first half, 3.993 ns.
+# taps and the SRAM buffers take theirs from a hub amid them in their band.
+# A band buffer drives its taps however far they lie: a feed buffer beside
+# far taps, as the flow had before, drove one or two taps that stood beside
+# it, a stage of about 0.4 ns that carried the wire no further, and the
+# south strip's far taps ended 0.47 ns earlier without it on global-route
+# parasitics (run: seventh routed pass). For gated taps in another band a
+# feed buffer made that branch the latest and raised the balance target
+# from 3.107 to 3.407 ns, and halfway between gate and taps the buffer left
+# the gate to drive the first half, 3.993 ns.
 set band_hubs {}
 dict for {key items} $band_groups {
     lassign $key net band
@@ -203,7 +214,6 @@ dict for {key items} $band_groups {
     }
 }
 
-set feed_distance [ord::microns_to_dbu 500]
 set band_count 0
 dict for {key items} $band_groups {
     lassign $key net band
@@ -211,11 +221,6 @@ dict for {key items} $band_groups {
         set pins [lmap item $group {lindex $item 0}]
         if {$net eq $clock_net} {
             set location [dict get $band_hubs $band]
-            lassign [group_centre $group] x y
-            if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > $feed_distance} {
-                set feed [add_buffer $clock_buffer clock_feed_$band_count $net $pins [group_centre $group]]
-                set pins [list [$feed findITerm A]]
-            }
         } else {
             set location [[[$net getFirstOutput] getInst] getLocation]
         }
@@ -272,10 +277,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # balance
-balance_clock_tree clock_delay_ {estimate_parasitics -placement} 12
+# On the placement estimate the delay cells come out short of their wires'
+# delay: branches balanced here to 2.87 ns ended at 3.14 ns on global-route
+# parasitics, where the latest branch without delay cells ended at 2.52 ns
+# (run: seventh routed pass). So this balance leaves 0.3 ns to the global
+# route stage's, which sees the wires.
+balance_clock_tree clock_delay_ {estimate_parasitics -placement} 12 0.3
 set delay_count $::balance_delay_count
 set tree_cells [expr {[llength [$block getInsts]] - $initial_cells}]
-puts "cts: $leaf_count leaves, $tap_count taps, $band_count band buffers, $delay_count delay cells"
+puts "cts: $tap_count taps, $band_count band buffers, $delay_count delay cells"
 report_timing_summary
 
 # timing repair

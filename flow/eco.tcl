@@ -186,7 +186,11 @@ proc insert_pin_diodes {report held_nets} {
 # see it. A net to be routed takes the base guides of the base net that held
 # most of its pins, and each pin outside them gets a patch: its gcell on
 # every routing layer, joined to the nearest guide by one met2 and one met3
-# run. A net with no pin of the base keeps the global router's guides.
+# run. A net with no pin of the base keeps the global router's guides, and
+# so does a net whose patch would run across a macro: on the eighth pass's
+# base, a repeater of the first check beside u_ram_seg0 had its patch run
+# through that SRAM, and the router left 56 shorts with the macro on
+# net4551.
 proc record_guides {} {
     global block guide_record pin_record
     set guide_record [dict create]
@@ -226,6 +230,23 @@ proc add_guide {net layer_name box connected} {
     }
 }
 
+# a run crosses a macro when it reaches more than a gcell into it, so that
+# the gcells of pins on a macro's edge do not count
+proc crosses_macro {box} {
+    global block gcell_step
+    lassign $box x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro [$inst getBBox]
+            if {$x0 < [$macro xMax] - $gcell_step && $x1 > [$macro xMin] + $gcell_step
+                    && $y0 < [$macro yMax] - $gcell_step && $y1 > [$macro yMin] + $gcell_step} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc corridor_guides {} {
     global block guide_record pin_record
     set taken 0
@@ -256,13 +277,13 @@ proc corridor_guides {} {
             continue
         }
         set guides [dict get $guide_record $origin]
-        $net clearGuides
         set boxes {}
         foreach guide $guides {
             lassign $guide layer via_layer x0 y0 x1 y1 connected
-            add_guide $net $layer [list $x0 $y0 $x1 $y1] $connected
             lappend boxes [list $x0 $y0 $x1 $y1]
         }
+        set patch_guides {}
+        set across 0
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found x y
             if {!$found} {
@@ -293,17 +314,33 @@ proc corridor_guides {} {
             lassign $best distance tx ty
             set pin_box [gcell_box $x $y]
             set end_box [gcell_box $tx $ty]
-            add_guide $net li1 $pin_box 1
+            lappend patch_guides [list li1 $pin_box 1]
             foreach layer {met1 met2 met3 met4} {
-                add_guide $net $layer $pin_box 0
-                add_guide $net $layer $end_box 0
+                lappend patch_guides [list $layer $pin_box 0] [list $layer $end_box 0]
             }
             lassign $pin_box px0 py0 px1 py1
             lassign $end_box ex0 ey0 ex1 ey1
-            add_guide $net met2 [list $px0 [expr {min($py0, $ey0)}] $px1 [expr {max($py1, $ey1)}]] 0
-            add_guide $net met3 [list [expr {min($px0, $ex0)}] $ey0 [expr {max($px1, $ex1)}] $ey1] 0
-            incr patches
+            set vertical [list $px0 [expr {min($py0, $ey0)}] $px1 [expr {max($py1, $ey1)}]]
+            set horizontal [list [expr {min($px0, $ex0)}] $ey0 [expr {max($px1, $ex1)}] $ey1]
+            lappend patch_guides [list met2 $vertical 0] [list met3 $horizontal 0]
+            if {[crosses_macro $vertical] || [crosses_macro $horizontal]} {
+                set across 1
+            }
         }
+        if {$across} {
+            puts "eco: [$net getName] keeps its global-route guides, since a patch would cross a macro"
+            incr kept
+            continue
+        }
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 connected
+            add_guide $net $layer [list $x0 $y0 $x1 $y1] $connected
+        }
+        foreach patch $patch_guides {
+            add_guide $net {*}$patch
+        }
+        incr patches [expr {[llength $patch_guides] / 11}]
         incr taken
     }
     puts "eco: corridor guides on $taken nets, $patches pin patches, global-route guides kept on $kept nets"
@@ -739,132 +776,137 @@ proc upsize_drivers {names} {
     return [list $upsized $left]
 }
 
-if {$corridors} {
-    set max_transition 0.70
-    for {set check 1} {$check <= 3} {incr check} {
-        global_route -start_incremental -allow_congestion
-        extract_routed check_$check
-        report_hold
-        set over [report_transitions 20]
-        if {[llength $over] == 0} {
-            global_route -end_incremental -allow_congestion
-            break
-        }
-        set before [dict create]
-        foreach inst [$block getInsts] {
-            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-        }
-        foreach net [dict keys $frozen_nets] {
-            $net setDoNotTouch 1
-        }
-        foreach inst [dict keys $frozen_insts] {
-            $inst setDoNotTouch 1
-        }
-        # hold on the extracted wires first, which also opens the resizer's
-        # session for the cell swaps below (EST-0104 otherwise)
-        repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
-        lassign [upsize_drivers $over] upsized left
-        puts "eco: check $check, $upsized drivers upsized, [llength $left] nets left with no stronger driver: [join $left {, }]"
-        # a net whose driver is held or already the strongest of its kind
-        # gets a buf_16 halfway along its route to its farthest load
-        set units [$block getDbUnitsPerMicron]
-        foreach name $left {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-            }
-            set driver ""
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                } elseif {[$iterm isInputSignal]} {
-                    lappend loads $iterm
-                }
-            }
-            if {$driver eq "" || [llength $loads] == 0} {
-                continue
-            }
-            if {[catch {route_midpoint $net $driver $loads} result]} {
-                error "eco: check $check, $result"
-            }
-            lassign [lindex $result 0] x y
-            set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
-            # a held driver, such as a port's buffer, takes no repeater
-            # behind it (RSZ-3003), and its net stays in the report
-            if {[catch {insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
-                    -buffer_name check_${check}_repeater_$repeaters -net_name check_${check}_repeater_${repeaters}_net} message]} {
-                puts "eco: check $check, no repeater on $name: $message"
-                continue
-            }
-            incr repeaters
-        }
-        puts "eco: check $check, $repeaters repeaters in all"
-        repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
-        foreach net [dict keys $frozen_nets] {
-            $net setDoNotTouch 0
-        }
-        foreach inst [dict keys $frozen_insts] {
-            $inst setDoNotTouch 0
-        }
-        report_hold
-        # only the cells of this round are legalised
-        set locked {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $before $name] && ![$inst isFixed] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-                lappend locked $inst
-                $inst setPlacementStatus LOCKED
-            }
-        }
-        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-        detailed_placement
-        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        check_placement
-        connect_supplies
-        set round_nets [dict create]
-        set round_cells 0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-                continue
-            }
-            incr round_cells
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    if {[dict exists $frozen_nets $net]} {
-                        error "eco: held net [$net getName] was changed in check $check"
-                    }
-                    dict set round_nets $net 1
-                }
-            }
-        }
-        foreach net [dict keys $round_nets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental -allow_congestion
-        corridor_guides
-        puts "eco: check $check, $round_cells cells changed, [dict size $round_nets] nets routed again"
-        route_changes check_$check
-        utl::redirectStringBegin
-        set violations [check_antennas -report_file $eco_build/check_${check}_antennas.rpt]
-        utl::redirectStringEnd
-        puts "eco: check $check, $violations nets in antenna violation"
-        set violations [pin_diode_passes check_${check}_pins $eco_build/check_${check}_antennas.rpt $violations]
-    }
-    extract_routed check_end
-    report_timing_summary
+# The base runs the same checks at 1.40 ns: its antenna round put diodes on
+# nets after the repair, and a scan net of 1,270 um from a buf_16 to one
+# register (u_ram_above_disp/net4812, 55 diodes) reached 1.515 ns at
+# sign-off (eighth routed pass).
+set limit_transition $max_transition
+set max_transition [expr {$corridors ? 0.70 : 1.40}]
+for {set check 1} {$check <= 3} {incr check} {
+    global_route -start_incremental -allow_congestion
+    extract_routed check_$check
     report_hold
-    set max_transition 0.75
-    report_transitions 20
+    set over [report_transitions 20]
+    if {[llength $over] == 0} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    foreach net [dict keys $frozen_nets] {
+        $net setDoNotTouch 1
+    }
+    foreach inst [dict keys $frozen_insts] {
+        $inst setDoNotTouch 1
+    }
+    # hold on the extracted wires first, which also opens the resizer's
+    # session for the cell swaps below (EST-0104 otherwise)
+    repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+    lassign [upsize_drivers $over] upsized left
+    puts "eco: check $check, $upsized drivers upsized, [llength $left] nets left with no stronger driver: [join $left {, }]"
+    # a net whose driver is held or already the strongest of its kind
+    # gets a buf_16 halfway along its route to its farthest load
+    set units [$block getDbUnitsPerMicron]
+    foreach name $left {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            continue
+        }
+        if {[catch {route_midpoint $net $driver $loads} result]} {
+            error "eco: check $check, $result"
+        }
+        lassign [lindex $result 0] x y
+        set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        # a held driver, such as a port's buffer, takes no repeater
+        # behind it (RSZ-3003), and its net stays in the report
+        if {[catch {insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
+                -buffer_name check_${check}_repeater_$repeaters -net_name check_${check}_repeater_${repeaters}_net} message]} {
+            puts "eco: check $check, no repeater on $name: $message"
+            continue
+        }
+        incr repeaters
+    }
+    puts "eco: check $check, $repeaters repeaters in all"
+    repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+    foreach net [dict keys $frozen_nets] {
+        $net setDoNotTouch 0
+    }
+    foreach inst [dict keys $frozen_insts] {
+        $inst setDoNotTouch 0
+    }
+    report_hold
+    # only the cells of this round are legalised
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && ![$inst isFixed] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend locked $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    connect_supplies
+    set round_nets [dict create]
+    set round_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        incr round_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                if {[dict exists $frozen_nets $net]} {
+                    error "eco: held net [$net getName] was changed in check $check"
+                }
+                dict set round_nets $net 1
+            }
+        }
+    }
+    foreach net [dict keys $round_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    if {$corridors} {
+        corridor_guides
+    }
+    puts "eco: check $check, $round_cells cells changed, [dict size $round_nets] nets routed again"
+    route_changes check_$check
+    utl::redirectStringBegin
+    set violations [check_antennas -report_file $eco_build/check_${check}_antennas.rpt]
+    utl::redirectStringEnd
+    puts "eco: check $check, $violations nets in antenna violation"
+    set violations [pin_diode_passes check_${check}_pins $eco_build/check_${check}_antennas.rpt $violations]
 }
+extract_routed check_end
+report_timing_summary
+report_hold
+set max_transition $limit_transition
+report_transitions 20
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -36,7 +36,8 @@ FLOW_INPUTS_trim := $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/trim/ss_100C_1v60.spef
     $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/trim.tcl $(FLOW_SDC) \
     flow/extract.tcl $(FLOW_RCX_RULES_max) $(FLOW_RCX_RULES_min) $(FLOW_KIT_TECH_LEF)
 FLOW_INPUTS_close := $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/close/ss_100C_1v60.spef $(FLOW_BUILD)/close/ff_n40C_1v95.spef \
-    $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/eco.tcl $(FLOW_SDC)
+    $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/eco.tcl $(FLOW_SDC) \
+    flow/extract.tcl $(FLOW_RCX_RULES_max) $(FLOW_RCX_RULES_min) $(FLOW_KIT_TECH_LEF)
 
 .PHONY: synth floorplan pdn tap scan place stitch cts groute droute route trim close route-image check-floorplan check-clock flow-force
 
@@ -120,7 +121,8 @@ $(FLOW_BUILD)/trim.odb: $(FLOW_BUILD)/stamps/trim.md5
 # the last repairs of the base, on its routed wires
 $(FLOW_BUILD)/close.odb: $(FLOW_BUILD)/stamps/close.md5
 	@mkdir -p $(FLOW_BUILD)/log
-	/usr/bin/time -f "close: %e s" env ECO_REVISION=drv $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/log/close.log 2>&1 \
+	/usr/bin/time -f "close: %e s" env ECO_REVISION=drv FLOW_RCX_MAX=$(FLOW_RCX_RULES_max) FLOW_RCX_MIN=$(FLOW_RCX_RULES_min) \
+	    $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/log/close.log 2>&1 \
 	    || { rm -f $@; tail -30 $(FLOW_BUILD)/log/close.log; exit 1; }
 	@grep -h "^eco:\|^timing:\|^hold:\|^transition:" $(FLOW_BUILD)/log/close.log
 

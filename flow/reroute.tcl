@@ -88,6 +88,28 @@ proc extract_routed {name} {
     }
 }
 
+# A pin whose gcell the guides miss starts or ends at the nearest guided
+# gcell. The guides of clock_band_45_net and net4551 missed their
+# drivers' gcells on routed bases (eighth and seventh routed passes).
+proc nearest_guided {covered x y step} {
+    set cell "[expr {$x / $step}] [expr {$y / $step}]"
+    if {[dict exists $covered $cell]} {
+        return $cell
+    }
+    lassign $cell gx gy
+    set nearest ""
+    set nearest_distance 0
+    foreach guided [dict keys $covered] {
+        lassign $guided cx cy
+        set distance [expr {abs($cx - $gx) + abs($cy - $gy)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $guided
+            set nearest_distance $distance
+        }
+    }
+    return $nearest
+}
+
 # The point halfway along a net's route from its driver to its farthest
 # load, found on the gcells that the net's guides cover, outside the macros.
 # A point halfway between the driver and the centre of the loads fell above
@@ -107,11 +129,11 @@ proc route_midpoint {net driver loads} {
             }
         }
     }
-    lassign [$driver getAvgXY] found x y
-    set start "[expr {$x / $step}] [expr {$y / $step}]"
-    if {![dict exists $covered $start]} {
-        error "reroute: the guides of [$net getName] miss its driver"
+    if {[dict size $covered] == 0} {
+        error "reroute: [$net getName] has no guides"
     }
+    lassign [$driver getAvgXY] found x y
+    set start [nearest_guided $covered $x $y $step]
     # breadth-first over the covered gcells
     set parent [dict create $start ""]
     set distance [dict create $start 0]
@@ -132,9 +154,9 @@ proc route_midpoint {net driver loads} {
     set far ""
     foreach load $loads {
         lassign [$load getAvgXY] found x y
-        set cell "[expr {$x / $step}] [expr {$y / $step}]"
+        set cell [nearest_guided $covered $x $y $step]
         if {![dict exists $distance $cell]} {
-            error "reroute: the guides of [$net getName] miss a load"
+            error "reroute: the guides of [$net getName] do not join a load to its driver"
         }
         if {$far eq "" || [dict get $distance $cell] > [dict get $distance $far]} {
             set far $cell

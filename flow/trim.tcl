@@ -11,23 +11,28 @@ set_thread_count $thread_count
 # clock net over 0.70 ns gets a clkbuf_16 halfway along its route. A
 # repeater adds about 0.1 to 0.2 ns to the sinks behind it (up to 3.539 ns
 # against 3.449 ns before; trim trials), so delay cells come out of those
-# branches until no sink is later than the latest before the repeaters.
-# Taking delay cells out of the latest branches for the insertion limit of
-# 3.0 ns was tried and is not done: the branch behind the accumulator's
-# clock gate has none left at 3.27 ns, skew rose to 0.742 ns after one
-# round, and drivers that took over a removed cell's wire broke the
-# transition limit (clock_band_31_net 0.885 ns; run: fifth routed pass).
+# branches until no sink is later than the latest before the repeaters,
+# or than 2.95 ns for the insertion limit of 3.0 ns. On the fifth routed
+# pass that limit could not be trimmed to: the branch behind the
+# accumulator's clock gate had no delay cell left at 3.27 ns, skew rose to
+# 0.742 ns after one round, and drivers that took over a removed cell's wire
+# broke the transition limit (clock_band_31_net 0.885 ns; run: fifth routed
+# pass). The gate copies by band took that branch's registers in band 1
+# off the gate, and a removal that would join pins over 500 um is skipped.
 set trim_build $build/trim
 set reroute_build $trim_build
 file mkdir $trim_build
 
-# targets, with a margin for the rerouted wires; the insertion target is
-# the latest sink before the repeaters
+# targets, with a margin for the rerouted wires
 set floor_insertion 2.35
 set target_transition 0.70
 # a delay cell whose removal would join pins over a longer span stays, since
-# its driver would then drive that wire
+# its driver would then drive that wire, unless the cell's own output wire
+# is short. On the eighth routed pass the span alone kept a delay cell
+# beside a tap on a repeater's 8-tap net, and its sinks were the latest
+# at 3.129 ns.
 set merged_span 500.0
+set output_span 100.0
 
 read_cell_views
 read_db $build/route.odb
@@ -215,7 +220,12 @@ proc route_clock_changes {name new_insts nets} {
     route_changes $name
 }
 
-set target_insertion [report_clock "routed"]
+# the insertion target is the latest sink before the repeaters, and at most
+# 2.95 ns, 50 ps under the insertion limit of 3.0 ns for the rerouted
+# wires: with the gate copies by band only the strip's branch was left over
+# 2.95 ns without delay cells (run: clock branches)
+set insertion_limit_target 2.95
+set target_insertion [expr {min([report_clock "routed"], $insertion_limit_target)}]
 
 # repeaters
 # a clock net over the transition target gets a clkbuf_16 halfway along its
@@ -269,6 +279,22 @@ if {[llength $repeaters] > 0} {
     global_route -start_incremental -allow_congestion
 }
 
+# the span of the pins on a delay cell's output net, itself included, in um
+proc output_span {inst} {
+    global block
+    set units [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($units)}]
+}
+
 # the span of the pins that a delay cell's removal would join, in um
 proc merged_span {inst} {
     global block
@@ -297,12 +323,13 @@ proc merged_span {inst} {
 # of that delay. Without a delay cell, its driver drives the cell's wire too:
 # in trim trial B the sinks moved by 0.41 to 0.82 of the delays taken
 # out, 0.60 at the median (82 cells; max 3.449 to 3.288 ns against 2.958
-# estimated). So the steps run in rounds of up to two, each routed and
+# estimated). So the steps run in rounds of up to three, each routed and
 # extracted before the next, until the latest sink is at the target or has
-# no such cell left.
+# no such cell left. Two rounds left 3.095 ns where 2.95 ns was the target
+# (run: seventh routed pass).
 set gain 0.6
 set removed_count 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set sinks [clock_sinks]
     set arrivals {}
     set under [dict create]
@@ -341,7 +368,7 @@ for {set round 1} {$round <= 2} {incr round} {
                 continue
             }
             set delay [dict get $delays $inst]
-            if {[merged_span $inst] > $merged_span} {
+            if {[merged_span $inst] > $merged_span && [output_span $inst] > $output_span} {
                 continue
             }
             set lowest 1e9
