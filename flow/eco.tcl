@@ -719,7 +719,10 @@ set violations [pin_diode_passes antennas_pins $eco_build/antennas_$round.rpt $v
 # nets are routed again in their corridors. Each round's changes load the
 # nets before them, and on the stepping's trial on the fourth routed pass
 # the nets over 0.70 ns went from 75 to 18 in the first round, and those
-# over 0.75 ns to 5 in the second, so up to three rounds run.
+# over 0.75 ns to 5 in the second, so up to three rounds run. On the eighth
+# routed pass's base the rounds went from 90 to 23 to 8 nets over 0.70 ns,
+# and the third left u_plane_accum/net3771 at 1.022 ns, its second repeater
+# in place, so the stepping runs a fourth.
 
 proc upsize_drivers {names} {
     global block frozen_nets
@@ -782,7 +785,8 @@ proc upsize_drivers {names} {
 # sign-off (eighth routed pass).
 set limit_transition $max_transition
 set max_transition [expr {$corridors ? 0.70 : 1.40}]
-for {set check 1} {$check <= 3} {incr check} {
+set check_rounds [expr {$corridors ? 4 : 3}]
+for {set check 1} {$check <= $check_rounds} {incr check} {
     global_route -start_incremental -allow_congestion
     extract_routed check_$check
     report_hold
