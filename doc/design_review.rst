@@ -201,7 +201,7 @@ layout and reports of the second routed pass.
        stage on the routed wires puts repeaters on the clock nets over the
        transition limit and takes out the delay cells that give back their
        delay: clock transition 0.667 ns, skew 0.610 ns and insertion 3.368
-       ns on the final database. Trimming further stops at 3.27 ns behind
+       ns on the fifth pass's final database. Trimming further stops at 3.27 ns behind
        the accumulator's clock gate, and a hub and trunk for each side of
        the clock port made the latest branch later on global-route
        parasitics (3.465 and 3.516 ns against 3.372 ns). A copy of each
@@ -213,14 +213,15 @@ layout and reports of the second routed pass.
        and taking taps out of the latest branches stopped at 3.475 ns
        behind the accumulator's gate. Copies of the large gates in the
        other bands ended at 3.558 and 3.437 ns once the trunks to the two
-       southern bands took their repeaters. Taps that drive 40 registers
-       without leaf buffers took the insertion to 3.072 ns and the skew to
-       0.536 ns, but broke sign-off's 150 ps clock pin transition at
-       typical on 178 pins and left setup at +0.016 ns, so that tree was
-       not kept either. Insertion stays open.
+       southern bands took their repeaters. Taps that drive up to 40
+       registers without leaf buffers, split where their clock pins would
+       pass 125 ps at typical, with the clock tree stage's balance leaving
+       0.3 ns to the global-route stage's, took the insertion to 3.084 ns
+       with 0.583 ns of skew, and the base then signed off with only the
+       die area open. Insertion stays open.
      - runs: third and fifth routed passes, clock tree by sides, clock gate
        copies, sixth routed pass, clock trim trials, clock branches,
-       seventh routed pass, own clock check
+       seventh and eighth routed passes, own clock check
    * - P3
      - 8,327 antenna diodes, a quarter of the logic cells, and most slew
        misses on SRAM input nets with up to six diodes. ``seg_wr_data[159]``

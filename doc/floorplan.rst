@@ -755,73 +755,58 @@ buffers:
      - one run to the large clock gates and one to each band
    * - band buffer
      - ``clkbuf_16``
-     - up to six taps within 500 um, beside the gate for a gated net and
+     - up to 12 taps within 500 um, beside the gate for a gated net and
        amid its taps otherwise
    * - tap
      - ``clkbuf_16``
-     - up to eight leaves within 500 um
-   * - leaf
-     - ``clkbuf_16``
-     - up to 20 flops within 100 um
+     - up to 40 flops within 250 um, and fewer where their clock pins'
+       transition at tt_025C_1v80 would pass 125 ps by the estimate below
    * - SRAM buffer
      - ``clkbuf_4`` beside the pin
      - one SRAM clock pin, fed like a tap of ungated flops
 
 The registers of each clock net are split by band and halved along the
-longer side until each tap and leaf fits. Each clock gate stays where
-placement put it, since gates moved away from their enable logic failed
-setup on the enable. The stage then walks the tree from the port and puts
-a delay cell in front of every branch that ends early by more than the
-shortest delay cell, until no branch does, with the delays of the slow
-corner. The global-route stage runs the same balance again on global-route
-parasitics, in up to four rounds, each legalised and routed before the
-next estimate, since the runs around the macro rows ended up to 0.44 ns
-later once routed than placement parasitics showed (run: second routed
-pass). Once routed, two clock nets still broke the transition limit: the
-trunk from the north band to the south band's buffers, 2,586 um round two
-macros (0.848 ns), and a gated band's net of 1,887 um (0.795 ns). The clock
-trim stage gives each a ``clkbuf_16`` halfway along its route, found on the
-gcells of its guides outside the macros, which put both in the channel
-between ``u_ram_seg0`` and ``u_ram_seg1``. The repeaters made their branches
-0.1 to 0.2 ns later, so the stage takes delay cells out of those branches,
-each of which joins pins over at most 500 um, until no sink is later than
-the latest before them; the sinks behind a delay cell taken out moved by
-0.6 of its delay at the median, since its driver then drives its wire. On
-the fourth pass's route this took the clock transition to 0.692 ns and clk
-insertion from 3.449 to 3.375 ns with 5 delay cells out. Trimming the
-latest branches down to the insertion limit was tried and does not reach
-it: the branch behind the accumulator's clock gate has no delay cell left
-at 3.27 ns (run: fifth routed pass). With every delay cell's delay taken
-off, the branches behind that gate and the far groups of the south strip
-would still end at 3.05 to 3.07 ns. A hub for each side of the clock port
-in every band, fed from one trunk for each band or from one trunk for each
-side, made the latest branch later on global-route parasitics (3.465 and
-3.516 ns against 3.372 ns). Nine trunks slowed the port's driver, and one
-trunk for each band gained 0.08 ns on a plain global route that the
-global-route stage's repair took back (run: clock tree by sides). A copy of
-each clock gate at every leaf of its registers, fed from the taps like a
-leaf buffer, with the placement-stage balance only for branches over 0.5
-ns early, ended at 3.038 ns on the routed wires. Its trunks to the two
-southern bands then reached 0.80 and 0.85 ns of transition, and their
-repeaters took the insertion to 3.335 ns and the skew to 0.806 ns, so that
-tree was not kept (runs: clock gate copies, sixth routed pass).
+longer side until each tap fits. A tap's transition at the flops is taken
+as 21 ps + 2.56 ps for each flop + 0.18 ps for each micron of the flops'
+half perimeter, which fitted the 218 taps of the seventh pass within 22 ps.
+Sign-off holds clock pins to 150 ps at tt_025C_1v80. Each clock gate stays
+where placement put it, since gates moved away from their enable logic
+failed setup on the enable.
 
-In the seventh pass, copies of the large gates by band ended at 3.558 ns
-(one copy a band, clocked from that band's trunk) and 3.437 ns (copies of
-up to four leaves within 250 um in place of taps). In both, the trunks to
-the strip and to band 1 broke the transition limit once routed (0.86 to
-0.89 ns) and took a repeater each, and the port, the trunk, its repeater
-and band 1's band buffer took 2.2 ns, since the run to band 1's hub goes
-through the middle row's east gap and comes back 400 um west. No clear
-channel can run through the three rows below the clock port: with three
-683 um macros in a row of 2,351 um, the middle macro covers the centre
-line wherever it stands. Taps that drive up to 40 registers within 250 um
-without leaf buffers, with 12 taps to a band buffer and no feed buffers,
-took one stage off every branch: the insertion fell to 3.072 ns with
-0.536 ns of skew after the trim stage. Their registers' clock pins then
-reached 167 ps of transition at the typical corner, over sign-off's 150
-ps on 178 pins, and setup slack fell to +0.016 ns, so the flow keeps the
-taps of leaf buffers (run: seventh routed pass).
+The tree is balanced with delay cells in three stages. The clock tree
+stage walks the tree from the port on placement parasitics and puts a
+delay cell in front of each branch that ends early by more than 0.3 ns
+plus the shortest delay cell. It leaves the 0.3 ns because the delay cells
+come out short of their wires' delay on that estimate: branches balanced
+there to 2.870 ns ended at 3.138 ns on global-route parasitics (run:
+seventh routed pass). The global-route stage then balances in full on
+global-route parasitics, in up to four rounds, each legalised and routed
+before the next estimate. Once routed, the long clock nets pass the
+transition limit: the trunks to the two southern bands and the band nets
+of gates whose flops lie in another band (0.77 to 1.13 ns on the eighth
+pass). The clock trim stage gives each clock net over 0.70 ns a
+``clkbuf_16`` halfway along its route, found on the gcells of its guides
+outside the macros. The repeaters make their branches later, so the stage
+then takes delay cells out of the latest branches, in up to three rounds,
+until no sink is later than 2.95 ns or the latest has no delay cell left
+whose removal keeps its sinks at 2.35 ns or later. A delay cell stays
+where its removal would join pins over more than 500 um, unless its own
+output net spans 100 um at most, since its driver would otherwise drive
+the cell's wire. On the eighth pass this ended at 3.076 ns, behind the
+repeater on the sweep engine's band net, with no delay cell left there.
+
+Repeaters on the global-route wires raised the global-route stage's
+target (3.156 and 3.268 ns against 2.990 ns), and a global-route target at
+the latest branch without delay cells ended at 3.207 ns once routed and
+trimmed (run: eighth routed pass). Earlier trees are in the records: taps of eight leaf
+buffers ended at 3.368 ns (run: fifth routed pass); hubs and trunks for
+each side of the clock port made the latest branch later on global-route
+parasitics (run: clock tree by sides); copies of each clock gate at every
+leaf of its registers, or in each band, ended at 3.335 to 3.558 ns once
+their trunks took repeaters (runs: sixth and seventh routed passes). No
+clear channel can run through the three rows below the clock port: with
+three 683 um macros in a row of 2,351 um, the middle macro covers the
+centre line wherever it stands.
 
 The stock tree builder balanced the gated subtrees by putting about
 1.5 ns of buffers ahead of every ungated register, which gave 5.4 ns of

@@ -445,6 +445,36 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 299,468
      - seventh routed pass
 
+   * - eighth pass, close stage without the base's transition checks (sign-off fails slew on one net, 1.515 ns)
+     - sign-off
+     - 0.134
+     - 0
+     - 0.033
+     - -
+     - clean
+     - 301,530
+     - eighth routed pass
+
+   * - eighth pass, base
+     - sign-off (open: die area)
+     - 0.133
+     - 0
+     - 0.039
+     - -
+     - clean
+     - 301,570
+     - eighth routed pass
+
+   * - eighth pass, clock trials: no first balance, repeaters on global-route wires, target without delay cells
+     - global route; clock trim for the last
+     - 0.048 to 0.226 at global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eighth routed pass
+
 Records
 -------
 
@@ -471,3 +501,4 @@ Records
    2026-12-22-clock-trim-trials
    2026-12-22-clock-branches
    2026-12-22-seventh-routed-pass
+   2026-12-22-eighth-routed-pass
