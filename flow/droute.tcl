@@ -35,6 +35,8 @@ report_timing_summary
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # detailed route
+source flow/clock_guides.tcl
+lift_clock_guides droute
 detailed_route \
     -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
 save_stage droute

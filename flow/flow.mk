@@ -29,11 +29,11 @@ FLOW_INPUTS_place := $(FLOW_BUILD)/scan.odb flow/common.tcl flow/place.tcl $(FLO
 FLOW_INPUTS_stitch := $(FLOW_BUILD)/place.odb flow/common.tcl flow/stitch.tcl $(FLOW_SDC)
 FLOW_INPUTS_cts := $(FLOW_BUILD)/stitch.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $(FLOW_SDC)
 FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl flow/clock_balance.tcl $(FLOW_SDC)
-FLOW_INPUTS_droute := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/droute.tcl $(FLOW_SDC)
-FLOW_INPUTS_route := $(FLOW_BUILD)/droute.odb flow/common.tcl flow/route.tcl $(FLOW_SDC)
+FLOW_INPUTS_droute := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/droute.tcl flow/clock_guides.tcl $(FLOW_SDC)
+FLOW_INPUTS_route := $(FLOW_BUILD)/droute.odb flow/common.tcl flow/route.tcl flow/clock_guides.tcl $(FLOW_SDC)
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
 FLOW_INPUTS_trim := $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/trim/ss_100C_1v60.spef $(FLOW_BUILD)/trim/ff_n40C_1v95.spef \
-    $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/trim.tcl $(FLOW_SDC) \
+    $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/clock_guides.tcl flow/trim.tcl $(FLOW_SDC) \
     flow/extract.tcl $(FLOW_RCX_RULES_max) $(FLOW_RCX_RULES_min) $(FLOW_KIT_TECH_LEF)
 FLOW_INPUTS_close := $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/close/ss_100C_1v60.spef $(FLOW_BUILD)/close/ff_n40C_1v95.spef \
     $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/eco.tcl $(FLOW_SDC) \

@@ -6,6 +6,11 @@ read_db $build/droute.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
+source flow/clock_guides.tcl
+
+# the antenna round routes its nets globally again, the clock nets on met3
+# and met4
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
 
 # antennas
 # the global-route stage put in the diodes that its wires called for. What
@@ -29,6 +34,7 @@ for {set round 1} {1} {incr round} {
     repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
     check_placement
     connect_supplies
+    lift_clock_guides route
     detailed_route \
         -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
 }

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/net_names.tcl
 source flow/reroute.tcl
+source flow/clock_guides.tcl
 set_thread_count $thread_count
 
 # Clock trim on the routed wires
@@ -23,9 +24,15 @@ set trim_build $build/trim
 set reroute_build $trim_build
 file mkdir $trim_build
 
-# targets, with a margin for the rerouted wires
+# targets
+# A repeater costs its branch about 0.15 ns more than the transition that it
+# takes off. With the clock nets on met3 and met4, only two gated band nets
+# were between 0.70 and 0.75 ns (clock_band_45_net 0.719 ns, clock_band_22_net
+# 0.727 ns), and the repeater on the first made its branch the latest at
+# 3.059 ns after trimming, so a net takes a repeater only over 0.74 ns
+# (run: ninth routed pass).
 set floor_insertion 2.35
-set target_transition 0.70
+set target_transition 0.74
 # a delay cell whose removal would join pins over a longer span stays, since
 # its driver would then drive that wire, unless the cell's own output wire
 # is short. On the eighth routed pass the span alone kept a delay cell
@@ -217,6 +224,7 @@ proc route_clock_changes {name new_insts nets} {
         }
     }
     global_route -end_incremental -allow_congestion
+    lift_clock_guides trim
     route_changes $name
 }
 
@@ -323,13 +331,16 @@ proc merged_span {inst} {
 # of that delay. Without a delay cell, its driver drives the cell's wire too:
 # in trim trial B the sinks moved by 0.41 to 0.82 of the delays taken
 # out, 0.60 at the median (82 cells; max 3.449 to 3.288 ns against 2.958
-# estimated). So the steps run in rounds of up to three, each routed and
+# estimated). So the steps run in rounds of up to five, each routed and
 # extracted before the next, until the latest sink is at the target or has
 # no such cell left. Two rounds left 3.095 ns where 2.95 ns was the target
-# (run: seventh routed pass).
+# (run: seventh routed pass). A round that takes out many cells loads their
+# drivers with the cells' wires: in a trial of the ninth pass the second
+# round of three ended later than the first (3.148 against 3.057 ns) and
+# the third at 2.958 ns.
 set gain 0.6
 set removed_count 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     set sinks [clock_sinks]
     set arrivals {}
     set under [dict create]
