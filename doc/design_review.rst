@@ -217,11 +217,15 @@ layout and reports of the second routed pass.
        registers without leaf buffers, split where their clock pins would
        pass 125 ps at typical, with the clock tree stage's balance leaving
        0.3 ns to the global-route stage's, took the insertion to 3.084 ns
-       with 0.583 ns of skew, and the base then signed off with only the
-       die area open. Insertion stays open.
+       with 0.583 ns of skew. Its long clock nets were then found partly on
+       met1 and met2, where the global router's overflow rounds and the
+       route and trim stages' reroutes had put them. With their long guides
+       moved to met3 and met4 before each detailed route, and repeaters
+       only on clock nets over 0.74 ns, the insertion is 2.952 ns, skew
+       0.597 ns and clock transition 0.727 ns.
      - runs: third and fifth routed passes, clock tree by sides, clock gate
        copies, sixth routed pass, clock trim trials, clock branches,
-       seventh and eighth routed passes, own clock check
+       seventh, eighth and ninth routed passes, own clock check
    * - P3
      - 8,327 antenna diodes, a quarter of the logic cells, and most slew
        misses on SRAM input nets with up to six diodes. ``seg_wr_data[159]``

@@ -695,8 +695,14 @@ wires follows if violations remain, with one iteration as the router
 expects on routed wires, and only one round, since each routes the whole
 block again; the rows are then filled.
 
+The clock nets above the leaves are routed on met3 and met4. The global
+router leaves that range in its overflow rounds, so before each detailed
+route every guide of such a net that runs over more than one gcell on met1
+or met2 is moved to met3 or met4 by its direction, with via guides down to
+its old layer at both ends (run: ninth routed pass).
+
 The clock trim stage times the routed block on its own extraction and puts
-a ``clkbuf_16`` halfway along the route of each clock net over 0.70 ns of
+a ``clkbuf_16`` halfway along the route of each clock net over 0.74 ns of
 transition, then takes delay cells of the balance out of the branches that
 the repeaters made later than the latest sink before them (see the clock
 tree section). Its changed clock nets are routed again, and each round is
@@ -781,19 +787,23 @@ come out short of their wires' delay on that estimate: branches balanced
 there to 2.870 ns ended at 3.138 ns on global-route parasitics (run:
 seventh routed pass). The global-route stage then balances in full on
 global-route parasitics, in up to four rounds, each legalised and routed
-before the next estimate. Once routed, the long clock nets pass the
-transition limit: the trunks to the two southern bands and the band nets
-of gates whose flops lie in another band (0.77 to 1.13 ns on the eighth
-pass). The clock trim stage gives each clock net over 0.70 ns a
-``clkbuf_16`` halfway along its route, found on the gcells of its guides
-outside the macros. The repeaters make their branches later, so the stage
-then takes delay cells out of the latest branches, in up to three rounds,
+before the next estimate. Once routed, the trunks to the two southern
+bands pass the transition limit (0.82 and 0.83 ns on the ninth pass), and
+the band nets of gates whose flops lie in another band come near it
+(0.72 and 0.73 ns). The clock trim stage gives each clock net over 0.74 ns
+a ``clkbuf_16`` halfway along its route, found on the gcells of its guides
+outside the macros. The threshold sits just under the limit, since a
+repeater adds a whole stage to its branch. The repeaters make their
+branches later, so the stage
+then takes delay cells out of the latest branches, in up to five rounds,
 until no sink is later than 2.95 ns or the latest has no delay cell left
 whose removal keeps its sinks at 2.35 ns or later. A delay cell stays
 where its removal would join pins over more than 500 um, unless its own
 output net spans 100 um at most, since its driver would otherwise drive
-the cell's wire. On the eighth pass this ended at 3.076 ns, behind the
-repeater on the sweep engine's band net, with no delay cell left there.
+the cell's wire. On the ninth pass this ended at 2.953 ns. On the eighth,
+with the clock nets partly on met1 and met2 and repeaters from 0.70 ns,
+it ended at 3.076 ns behind a repeater on the sweep engine's band net
+(runs: eighth and ninth routed passes).
 
 Repeaters on the global-route wires raised the global-route stage's
 target (3.156 and 3.268 ns against 2.990 ns), and a global-route target at

@@ -70,39 +70,39 @@ reads sign-off's slow-corner extraction with the constraints' derates.
    * - ``clk``
      - timing model
      - ss_100C_1v60
-     - 2.348 ns
-     - 2.930 ns
-     - fifth routed pass
+     - 1.939 ns
+     - 2.508 ns
+     - ninth routed pass
    * - ``clk``
      - timing model
      - ff_n40C_1v95
-     - 0.875 ns
-     - 1.087 ns
-     - fifth routed pass
+     - 0.720 ns
+     - 0.915 ns
+     - ninth routed pass
    * - ``clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
-     - 2.758 ns
-     - 3.368 ns
-     - fifth routed pass
+     - 2.355 ns
+     - 2.952 ns
+     - ninth routed pass
    * - ``ring_clk``
      - timing model
      - ss_100C_1v60
-     - 1.034 ns
-     - 1.043 ns
-     - fifth routed pass
+     - 0.932 ns
+     - 0.941 ns
+     - ninth routed pass
    * - ``ring_clk``
      - timing model
      - ff_n40C_1v95
-     - 0.399 ns
-     - 0.403 ns
-     - fifth routed pass
+     - 0.365 ns
+     - 0.369 ns
+     - ninth routed pass
    * - ``ring_clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
-     - 1.276 ns
-     - 1.285 ns
-     - fifth routed pass
+     - 1.168 ns
+     - 1.177 ns
+     - ninth routed pass
 
 The port budgets count from the mean arrival of each clock at its registers,
 the mean of each register's early and late arrival. In sign-off it is the
@@ -507,14 +507,14 @@ Stepping
 
 The stepping ``drv_eco`` has the same ports, outline, supply pins, clock
 tree and macros as the base, so the supply figures above hold for both. Its
-clock insertion on its own extraction is 3.385 ns at the latest register
-and 2.779 ns at the earliest, against 3.368 and 2.758 ns in the base, since
-the ECO changed wires beside the frozen tree (run: fifth routed pass). Its
+clock insertion on its own extraction is 2.938 ns at the latest register
+and 2.337 ns at the earliest, against 2.952 and 2.355 ns in the base, since
+the ECO changed wires beside the frozen tree (run: ninth routed pass). Its
 views read its own limits, 60 ps of hold uncertainty and 0.75 ns of
 transition. The base column below is timed at the stepping's limits; the
-base's 60 ps hold and its transitions come from the ECO's timing of the base
-on its own extraction, and the stepping's 40 ps hold is its sign-off figure
-at 60 ps with the 20 ps added back.
+base's hold with 60 ps and its transitions come from the ECO's timing of
+the base on its own extraction, and the stepping's figures from its
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -523,44 +523,42 @@ at 60 ps with the 20 ps added back.
      - ``drv`` at the stepping's limits
      - ``drv_eco``
    * - setup WNS / TNS, func, ss_100C_1v60
-     - +0.428 / 0 ns
-     - +0.501 / 0 ns
+     - +0.211 / 0 ns
+     - +0.747 / 0 ns
    * - setup WNS / TNS, shift, ss_100C_1v60
-     - +15.145 / 0 ns
-     - +14.821 / 0 ns
-   * - hold WNS at ss_100C_1v60, 40 / 60 ps
-     - +0.214 / +0.198 ns
-     - +0.326 / +0.306 ns
-   * - hold WNS at ff_n40C_1v95, 40 / 60 ps
-     - +0.023 / -0.001 ns
-     - +0.045 / +0.025 ns
+     - +15.446 / 0 ns
+     - +14.809 / 0 ns
+   * - hold WNS at ss_100C_1v60, 60 ps
+     - +0.230 ns
+     - +0.242 ns
+   * - hold WNS at ff_n40C_1v95, 60 ps
+     - +0.001 ns
+     - +0.024 ns
    * - largest transition, ss_100C_1v60
-     - 1.240 ns
-     - 0.698 ns
+     - 1.379 ns
+     - 0.697 ns on a signal pin, 0.741 ns on a clock net
    * - nets over 0.75 ns
-     - 249
+     - 276
      - 0
    * - cells added / resized / moved
      -
-     - 200 / 442 / 261 (2.76% of 32,758)
+     - 216 / 485 / 289 (3.04% of 32,558)
    * - hold-fix cells, share of cell area
-     - 0.32%
-     - 0.33%
+     -
+     - 0.26%
 
-The stepping signs off (SIGNOFF PASS, run: fifth routed pass).
+The stepping signs off (SIGNOFF PASS, run: ninth routed pass).
 
 Open items
 ----------
 
 - ``drv`` is not signed off. Every sign-off check passes except the
   die-area goal: the die of 4,386,000 um2 is over the specification's
-  3,470,000 um2, and utilization is 20.3% against 45%. The project's own
-  clock check finds the ``clk`` insertion at 3.368 ns against 3.0 ns, while
-  the skew of 0.610 ns and the clock transition of 0.667 ns are within their
-  limits (run: fifth routed pass). ``drv_eco`` has the same tree (3.385 ns
-  on its own extraction).
-- ``drv_eco`` signs off; its own checks pass apart from the clock insertion
-  above (run: fifth routed pass).
+  3,470,000 um2, and utilization is 19.9% against 45%. The project's own
+  checks pass otherwise, the clock check among them (run: ninth routed
+  pass).
+- ``drv_eco`` signs off, and its own checks pass (run: ninth routed pass).
+  Its clock transition is 0.741 ns against the cap of 0.75 ns.
 - The models contain no derates, as described above.
 - Timing, power and IR drop through the SRAMs are estimates from their
   typical-only views.

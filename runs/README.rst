@@ -475,6 +475,36 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - eighth routed pass
 
+   * - clean rerun of the eighth pass's commit 5308144
+     - sign-off of both revisions (open: die area)
+     - 0.133
+     - 0
+     - 0.039
+     - -
+     - clean
+     - 301,574
+     - ninth routed pass
+
+   * - ninth pass, clock trials: band buffers of five taps across a row, gates at their registers' mean x, clock guides with repeaters from 0.70 ns
+     - global route; clock trim for the second and last
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ninth routed pass
+
+   * - ninth pass, base
+     - sign-off (open: die area)
+     - 0.211
+     - 0
+     - 0.021
+     - -
+     - clean
+     - 301,029
+     - ninth routed pass
+
 Records
 -------
 
@@ -502,3 +532,4 @@ Records
    2026-12-22-clock-branches
    2026-12-22-seventh-routed-pass
    2026-12-22-eighth-routed-pass
+   2026-12-23-ninth-routed-pass

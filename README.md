@@ -10,26 +10,24 @@ per cycle at 83.3 MHz. Settings and status are reached over an 8-bit register
 ring on its own 20 MHz clock. The block is one flat sky130hd design, `drv_top`,
 with ten OpenRAM SRAM macros.
 
-![Routed block](runs/images/eighth-routed-pass.png)
+![Routed block](runs/images/ninth-routed-pass.png)
 
-The base revision is not signed off. `make signoff` builds every stage from
-synthesis to the final database, the GDS and the hand-off views, runs the
-sign-off command on all of it in both modes and the project's own checks,
-then applies the stepping ECO to that database and signs the stepping
-revision off the same way. In the eighth routed pass (run: eighth routed
-pass; flow of commit 3de72de) the base ended in SIGNOFF OPEN, with every
-sign-off check passed, setup, hold, slew, antennas, DRC and LVS among
-them, and only the die-area goal open. The stepping revision `drv_eco` ended in SIGNOFF PASS. The own checks miss
-the clock tree's insertion (3.084 ns against 3.0 ns) and the utilization.
-The tree's taps drive their registers without leaf buffers, and its latest
-branch, behind the sweep engine's clock gate and the repeater that its
-band net needs once routed, has no delay cell left to take out. Taps of
-leaf buffers ended at 3.368 ns (run: fifth routed pass), and hubs by side
-of the port, copies of the clock gates at the leaves or in each band,
-repeaters on the global-route wires and wider spacing on the long clock
-nets all ended later (runs: clock tree by sides, sixth to eighth routed
-passes, clock trim trials). Each miss stands in `signoff/pending` with its
-figure.
+The base revision is not signed off, since its die is over the area goal.
+`make signoff` builds every stage from synthesis to the final database, the
+GDS and the hand-off views, runs the sign-off command on all of it in both
+modes and the project's own checks, then applies the stepping ECO to that
+database and signs the stepping revision off the same way. In the ninth
+routed pass (run: ninth routed pass; flow of commit 76a370e) the base ended
+in SIGNOFF OPEN, with every sign-off check passed, setup, hold, slew,
+antennas, DRC and LVS among them, and only the die-area goal open. Its own
+checks pass apart from the utilization, which the same outline limits: the
+clock tree's insertion is 2.952 ns against 3.0 ns, with the clock nets
+above the leaves routed on met3 and met4. Three macro rows are the only
+arrangement of the ten SRAMs at the required aspect, and no outline at or
+under 3.95 mm2 routed without overflow in four arrangements (run: outline
+study). The stepping revision `drv_eco` ended in SIGNOFF PASS, and its own
+checks pass. The utilization and the die area stand in `signoff/pending`
+with their figures.
 
 ## Targets and results
 
@@ -42,27 +40,27 @@ Every figure comes from the run that its row names.
 |---|---|---|---|
 | Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,616 cycles | bench `test=workload` |
 | Size | about 24,500 cells planned, at most 49,000 | 25,022 cells synthesized, 23,841 logic cells at sign-off; 32,770 placed cells (fill and taps aside, diodes included) | fourth routed pass |
-| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.133 ns (sign-off, functional mode); shift mode +15.30 ns | eighth routed pass |
-| Hold, every corner and mode | met | +0.039 ns at ff_n40C_1v95, +0.272 ns at ss_100C_1v60 (sign-off) | eighth routed pass |
-| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | eighth routed pass |
-| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.084 ns, 0.583 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.171 ns, 0.007 ns | eighth routed pass |
-| Clock transition | 0.75 ns | 0.625 ns at most (own check); clock pins at most 138.9 ps at tt (sign-off) | eighth routed pass |
-| Max transition | 1.5 ns | no pin over at any corner (sign-off); worst 1.348 ns on the close stage's extraction | eighth routed pass |
-| Utilization by the plan's definition | 45% routed | 19.9% | eighth routed pass |
+| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.211 ns (sign-off, functional mode); shift mode +15.45 ns | ninth routed pass |
+| Hold, every corner and mode | met | +0.021 ns at ff_n40C_1v95, +0.247 ns at ss_100C_1v60 (sign-off) | ninth routed pass |
+| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | ninth routed pass |
+| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 2.952 ns, 0.597 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.177 ns, 0.010 ns | ninth routed pass |
+| Clock transition | 0.75 ns | 0.727 ns at most (own check); clock pins at most 139.1 ps at tt (sign-off) | ninth routed pass |
+| Max transition | 1.5 ns | no pin over at any corner (sign-off); worst 1.379 ns on the close stage's extraction | ninth routed pass |
+| Utilization by the plan's definition | 45% routed | 19.9% | ninth routed pass |
 | Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, aspect 1.29 | floorplan sized by the aspect, outline study |
 | Die area | at most 3,470,000 um2 | 4,386,000 um2; no outline at or under 3.95 mm2 routed globally without overflow | outline study |
 | Global route | no overflow | 0 in the global-route stage | fourth routed pass |
-| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | eighth routed pass |
-| Antennas | none | none (sign-off); 191 nets before the route stage's round, 15 before the close stage's | eighth routed pass |
-| DRC, LVS | clean | clean (sign-off) | eighth routed pass |
-| Power, workload at typical | stated | 67.0 mW, 41.8 mW of it in the SRAMs (estimate) | eighth routed pass |
-| Static IR drop | 3% per rail | 0.23% (4.1 mV), estimate | eighth routed pass |
-| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the routed netlist | eighth routed pass |
+| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | ninth routed pass |
+| Antennas | none | none (sign-off); 186 nets before the route stage's round, 13 before the close stage's | ninth routed pass |
+| DRC, LVS | clean | clean (sign-off) | ninth routed pass |
+| Power, workload at typical | stated | 66.9 mW, 41.8 mW of it in the SRAMs (estimate) | ninth routed pass |
+| Static IR drop | 3% per rail | 0.23% (4.1 mV), estimate | ninth routed pass |
+| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the routed netlist | ninth routed pass |
 | Clock gating | gates with a test enable | 12 `sdlclkp` gates, test enable on `scan_en` | synthesis |
-| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | eighth routed pass |
-| Coverage | 90% of lines and branches | 99.35% and 98.80% | eighth routed pass |
-| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | eighth routed pass |
-| Stepping ECO scope | under 4% of instances | 0.96% on the routed base (273 nets over 0.75 ns, 40 hold endpoints under 60 ps at ff) | eighth routed pass |
+| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | ninth routed pass |
+| Coverage | 90% of lines and branches | 99.35% and 98.80% | ninth routed pass |
+| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | ninth routed pass |
+| Stepping ECO scope | under 4% of instances | 0.90% on the routed base (276 nets over 0.75 ns, 16 hold endpoints under 60 ps at ff) | ninth routed pass |
 
 ## RTL freeze
 
@@ -96,34 +94,31 @@ corridor of the base net that held most of its pins. It then extracts its
 own routed block with sign-off's rules and, in up to three rounds, gives
 each driver of a net over 0.70 ns the strongest cell of its kind or a
 `buf_16` halfway along the net's route, and routes those nets again. In
-the eighth routed pass it left no net over 0.75 ns after four such
-rounds (worst 0.721 ns on its own extraction). Its sign-off ended in
-SIGNOFF PASS with 30 checks passed, equivalence with the RTL, the frozen
-items, setup, hold with 60 ps, slew and capacitance at the 0.75 ns cap,
-DRC and LVS among them, and its own checks pass: 2.97% of the base's
-instances changed, hold-fix cells at 0.25% of the cell area, and the
-supply wiring and macros equal to the base's (run: eighth routed pass).
-Its clock tree is the base's, so the own clock check finds the same
-insertion miss (3.133 ns on its extraction).
+the ninth routed pass it left no net over 0.75 ns after four such rounds
+(worst 0.750 ns on its own extraction). Its sign-off ended in SIGNOFF PASS
+with 29 checks passed, equivalence with the RTL, the frozen items, setup,
+hold with 60 ps, slew and capacitance at the 0.75 ns cap, DRC and LVS
+among them, and its own checks pass: 3.04% of the base's instances
+changed, hold-fix cells at 0.26% of the cell area, the supply wiring and
+macros equal to the base's, and the base's clock tree at 2.938 ns of
+insertion, 0.601 ns of skew and 0.741 ns of clock transition on the
+stepping's extraction (run: ninth routed pass).
 
 | Figure | Base at the stepping's limits | Stepping |
 |---|---|---|
-| Setup WNS / TNS, func, ss | +0.133 / 0 ns | +0.466 / 0 ns |
-| Setup WNS / TNS, shift, ss | +15.295 / 0 ns | +15.190 / 0 ns |
-| Hold WNS at ss, 60 ps | +0.220 ns | +0.248 ns |
-| Hold WNS at ff, 60 ps | +0.019 ns | +0.022 ns |
-| Largest transition at ss | 1.348 ns | 0.699 ns (0.721 ns on the ECO's extraction) |
-| Nets over 0.75 ns at ss | 273 | 0 |
-| Cells added / resized / moved | | 202 / 487 / 282 (2.97% of 32,671) |
-| Hold-fix cells, share of cell area | 0.22% | 0.25% |
+| Setup WNS / TNS, func, ss | +0.211 / 0 ns | +0.747 / 0 ns |
+| Setup WNS / TNS, shift, ss | +15.446 / 0 ns | +14.809 / 0 ns |
+| Hold WNS at ss, 60 ps | +0.230 ns | +0.242 ns |
+| Hold WNS at ff, 60 ps | +0.001 ns | +0.024 ns |
+| Largest transition at ss | 1.379 ns | 0.697 ns at a signal pin (0.750 ns on the ECO's extraction); 0.741 ns on a clock net (own check) |
+| Nets over 0.75 ns at ss | 276 | 0 |
+| Cells added / resized / moved | | 216 / 485 / 289 (3.04% of 32,558) |
+| Hold-fix cells, share of cell area | | 0.26% |
 
 The base's setup figures are from its sign-off, its hold and transition
 figures from the ECO's timing of the base on its own extraction with 60
 ps of hold uncertainty, and the stepping's from its sign-off. The changed
-cells are the own check's count against the base. The ECO with four
-transition checks and the stepping's views and sign-off were run by hand
-with the make rules' commands on the base of that run (run: eighth routed
-pass).
+cells are the own check's count against the base.
 
 ## Release
 
@@ -133,7 +128,7 @@ from a clean checkout of it, on the databases of the fifth routed pass:
 `drv_eco` ended in SIGNOFF PASS with 31 checks passed, the record among
 them, and `drv` in SIGNOFF FAIL with 29 passed and only its goals failed,
 on the die area (4.386 mm2 against 3.47 mm2). The flow and constraints of
-the figures above are those of commit 3de72de (run: eighth routed pass);
+the figures above are those of commit 76a370e (run: ninth routed pass);
 the release run predates that flow.
 
 ## Using the repository
@@ -165,10 +160,10 @@ stepping ECO (`make eco`) on that layout, builds the stepping's views in
 the stepping's own checks. From a clean checkout on eight threads the base
 takes a little over an hour to its final database and another 15
 minutes for its views and sign-off (synthesis to scan stitching about 6
-minutes, clock tree 1, global route 4, detailed route 23, route stage 6,
-clock trim 11, close stage 10 and sign-off 11), and the stepping about 33 minutes
-for its ECO and about 15 for its views and sign-off (run: eighth routed
-pass).
+minutes, clock tree 1, global route 4, detailed route 16 to 23, route
+stage 6 to 8, clock trim 11 to 18, close stage 10 to 15 and sign-off 11
+to 14), and the stepping about 33 minutes for its ECO and about 15 for its
+views and sign-off (runs: eighth and ninth routed passes).
 It runs outside continuous integration. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which sign-off's `record` check compares with,
 after a change that moves the figures.
