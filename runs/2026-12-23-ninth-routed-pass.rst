@@ -225,7 +225,9 @@ stepping's extraction, at ``clock_tap_124/A`` on ``clock_band_22_net``,
 
 ``make signoff`` itself ended with status 2, since the own checks found
 the clock passing while ``signoff/pending`` still listed it; that row is
-removed with this record.
+removed with this record. Run again on the same sign-off outputs with the
+row removed, ``scripts/own_checks.sh`` ended in OWN CHECKS PASS for both
+levels.
 
 Trials
 ------
