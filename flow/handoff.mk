@@ -103,13 +103,42 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_models,$(1),$(mode))))
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views,$(revision))))
 
-.PHONY: final gds handoff $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+# package
+# what the top-level integrator receives, with a manifest; the stepping's
+# package also lists the cells that its ECO added, resized or moved
+HANDOFF_PACKAGE := build/package
+HANDOFF_BASE_drv_eco := $(FLOW_BUILD)
+define handoff_package
+HANDOFF_INPUTS_$(1)_package := $(HANDOFF_VIEWS_$(1)) $(HANDOFF_FINAL_$(1)) $(HANDOFF_BUILD_$(1))/6_final.gds \
+    $(if $(HANDOFF_BASE_$(1)),$(HANDOFF_BASE_$(1))/6_final.def) scripts/handoff_package.py scripts/layout_def.py
+$$(eval $$(call flow_stamp,package,$(HANDOFF_PACKAGE)/$(1),$$(HANDOFF_INPUTS_$(1)_package)))
+
+$(HANDOFF_PACKAGE)/$(1)/manifest.txt: $(HANDOFF_PACKAGE)/$(1)/stamps/package.md5
+	python3 scripts/handoff_package.py $(1) --views $(HANDOFF)/$(1) --layout $(HANDOFF_BUILD_$(1)) \
+	    --out $(HANDOFF_PACKAGE)/$(1) $(if $(HANDOFF_BASE_$(1)),--base $(HANDOFF_BASE_$(1)))
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_package,$(revision))))
+
+# the package's small views are kept in the repository, where sign-off's
+# rebuilt check holds them equal to the next build; netlists, GDS and
+# SPEF stay in the build and the manifest
+handoff-commit: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_PACKAGE)/$(revision)/manifest.txt)
+	for revision in $(HANDOFF_REVISIONS); do \
+	    rm -rf handoff/$$revision && mkdir -p handoff/$$revision && \
+	    cp $(HANDOFF_PACKAGE)/$$revision/manifest.txt handoff/$$revision/ && \
+	    for file in $$(awk '$$4 == "yes" { print $$1 }' $(HANDOFF_PACKAGE)/$$revision/manifest.txt); do \
+	        cp $(HANDOFF_PACKAGE)/$$revision/$$file handoff/$$revision/ || exit 1; \
+	    done; \
+	done
+	du -sh handoff/*
+
+.PHONY: final gds handoff handoff-commit $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
 final: $(HANDOFF_FINAL_$(FINAL_REVISION))
 gds: $(HANDOFF_BUILD_$(FINAL_REVISION))/6_final.gds
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-$(revision): $(HANDOFF_FINAL_$(revision)) \
-    $(HANDOFF_BUILD_$(revision))/6_final.gds $(HANDOFF_VIEWS_$(revision))))
+    $(HANDOFF_BUILD_$(revision))/6_final.gds $(HANDOFF_VIEWS_$(revision)) $(HANDOFF_PACKAGE)/$(revision)/manifest.txt))
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 ifeq ($(ECO_ROUTE),)

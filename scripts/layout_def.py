@@ -46,6 +46,23 @@ def components(path):
     return cells
 
 
+# instance -> {pin: net}, for the instances asked for
+def net_connections(path, instances):
+    count, body = section(path, "NETS")
+    pins = {}
+    for statement in body.split(";"):
+        head = statement.split("+", 1)[0]
+        words = head.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise DefError(f"{path}: unparsed net {' '.join(words[:6])}")
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if instance in instances:
+                pins.setdefault(instance, {})[pin] = words[1]
+    return pins
+
+
 # the instance count of the specification: fill, taps and decap left out
 def counted(cells):
     return {name: cell for name, cell in cells.items() if not cell[0].startswith(PHYSICAL_PREFIXES)}

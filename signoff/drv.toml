@@ -64,6 +64,23 @@ reason = "held by the ring node while the request is high; the register file sam
 name = ["u_ram_*/u_sram/addr0[*]", "u_ram_*/u_sram/addr1[*]", "u_ram_*/u_sram/wmask0[*]"]
 reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no sky130hd cell meets; the SDC holds them to its 1.5 ns limit"
 
+# the hand-off views kept in the repository, equal to the ones just built
+[[rebuilt]]
+committed = "handoff/drv/*.lef"
+built = "build/package/drv/*.lef"
+
+[[rebuilt]]
+committed = "handoff/drv/*.lib"
+built = "build/package/drv/*.lib"
+
+[[rebuilt]]
+committed = "handoff/drv/*.sdc"
+built = "build/package/drv/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/drv/manifest.txt"
+built = "build/package/drv/manifest.txt"
+
 # scan ports in the functional mode, at the budgets of their chains' clocks
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]

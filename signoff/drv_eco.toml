@@ -72,6 +72,27 @@ reason = "held by the ring node while the request is high; the register file sam
 name = ["u_ram_*/u_sram/addr0[*]", "u_ram_*/u_sram/addr1[*]", "u_ram_*/u_sram/wmask0[*]"]
 reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no sky130hd cell meets; the SDC holds them to its 1.5 ns limit"
 
+# the hand-off views kept in the repository, equal to the ones just built
+[[rebuilt]]
+committed = "handoff/drv_eco/*.lef"
+built = "build/package/drv_eco/*.lef"
+
+[[rebuilt]]
+committed = "handoff/drv_eco/*.lib"
+built = "build/package/drv_eco/*.lib"
+
+[[rebuilt]]
+committed = "handoff/drv_eco/*.sdc"
+built = "build/package/drv_eco/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/drv_eco/manifest.txt"
+built = "build/package/drv_eco/manifest.txt"
+
+[[rebuilt]]
+committed = "handoff/drv_eco/drv_eco_changes.csv"
+built = "build/package/drv_eco/drv_eco_changes.csv"
+
 # scan ports in the functional mode, at the budgets of their chains' clocks
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
