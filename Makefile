@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/drv.toml
 
-.PHONY: all ci model-test cases bench coverage early reset-xcheck scan-shift signoff own-checks clean
+.PHONY: all ci model-test cases bench coverage early reset-xcheck scan-shift signoff own-checks integration-figures clean
 
 all: place
 
@@ -51,6 +51,13 @@ signoff: handoff-drv
 
 own-checks:
 	scripts/own_checks.sh build/signoff/drv
+
+# clock port edges and the worst paths through the SRAMs, for the
+# integration notes, on sign-off's extraction
+integration-figures:
+	env FIGURES_DB=build/flow/6_final.odb SPEF_SLOW=build/signoff/drv/parasitics/ss_100C_1v60.spef \
+	    SPEF_FAST=build/signoff/drv/parasitics/ff_n40C_1v95.spef \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/integration_figures.tcl
 
 clean:
 	rm -rf build/*
