@@ -6,7 +6,8 @@ again by a second reading of the plan. Each row below is a fault shown by a
 failing case, the fix that the specification now carries, and the test or
 run that covers it. Bench runs are named by their plusargs, and cases by
 their folder under ``tests/cases``. Rows P1 to P6 are faults found in the
-layout and reports of the second routed pass.
+layout and reports of the second routed pass, and rows H1 to H5 faults
+found in the ninth routed pass and its hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,52 @@ layout and reports of the second routed pass.
      - medium
      - Capture registers are placed at their read pins (P3).
      - run: third routed pass
+   * - H1
+     - The README's release section named commit 39468e5 and the fifth
+       pass's databases, while its other figures came from the ninth pass's
+       flow of 76a370e. A release stated that way cannot be rebuilt.
+     - medium
+     - A release is one commit, built from a clean checkout in one run,
+       and every figure of the README, the integration notes and the
+       release notes comes from that run and names it.
+     - release run; release notes
+   * - H2
+     - The hand-off existed only in the build folder, so a reader could
+       not see which files make it up, nor check that a rebuild gives the
+       same files.
+     - medium
+     - ``make handoff`` gathers each revision's package with a manifest
+       of sizes and SHA-256 digests. Its small views and the manifest are
+       kept under ``handoff/``, and sign-off's rebuilt check holds them
+       equal to the build.
+     - release run, sign-off's rebuilt check on both revisions
+   * - H3
+     - The stepping's changed cells were counted (216 added, 485 resized,
+       289 moved) but not listed, while the requirements ask for the cells
+       added.
+     - medium
+     - The stepping's package has a change list from the two final
+       layouts: each instance, its cell before and after, added, resized
+       or moved, and for an added cell the net that it buffers.
+     - release run, ``handoff/drv_eco/drv_eco_changes.csv``
+   * - H4
+     - The outline's limit was stated differently in the README and in
+       ``signoff/pending``, without its physical cause.
+     - low
+     - The release notes and both pending rows give one cause: the ten
+       macros (2.60 mm2) obstruct met1 to met4, the only signal layers,
+       and fill three quarters of the goal's die, and a row of three
+       512x32 macros covers the die's centre line in any arrangement at
+       the required aspect. Best figure 3.945 mm2 with 1,171 of overflow;
+       the die is 4.386 mm2.
+     - run: outline study; release notes, section Open items
+   * - H5
+     - The thinnest margins were not given to the top-level integrator:
+       clock transition 0.727 ns on the base and 0.741 ns on the
+       stepping's extraction against 0.75 ns, clock insertion 2.952 ns
+       against 3.0 ns, and hold +0.021 ns at ff_n40C_1v95 on the base.
+     - medium
+     - The integration notes state each margin from the release run, the
+       clock edge that the block assumes at its clock ports, and what at
+       the top level would use each margin up.
+     - release run; integration notes, section Margins

@@ -11,8 +11,8 @@ specification and the physical plan in the floorplan document.
 The block comes in two revisions with the same ports, outline and supply
 pins. ``drv`` is the base, built by the flow. ``drv_eco`` is the stepping, an
 ECO on the base's routed and filled database. Every figure in these notes
-belongs to ``drv`` and names the run that made it. The stepping's figures
-will come from its own run.
+comes from the release run of release 1.0 and belongs to ``drv`` unless it
+names the stepping. The release notes list what is delivered.
 
 Stream connections
 ------------------
@@ -72,42 +72,41 @@ reads sign-off's slow-corner extraction with the constraints' derates.
      - ss_100C_1v60
      - 1.939 ns
      - 2.508 ns
-     - ninth routed pass
+     - release run
    * - ``clk``
      - timing model
      - ff_n40C_1v95
      - 0.720 ns
      - 0.915 ns
-     - ninth routed pass
+     - release run
    * - ``clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
      - 2.355 ns
      - 2.952 ns
-     - ninth routed pass
+     - release run
    * - ``ring_clk``
      - timing model
      - ss_100C_1v60
      - 0.932 ns
      - 0.941 ns
-     - ninth routed pass
+     - release run
    * - ``ring_clk``
      - timing model
      - ff_n40C_1v95
      - 0.365 ns
      - 0.369 ns
-     - ninth routed pass
+     - release run
    * - ``ring_clk``
      - clock check on sign-off's parasitics
      - ss_100C_1v60
      - 1.168 ns
      - 1.177 ns
-     - ninth routed pass
+     - release run
 
 The port budgets count from the mean arrival of each clock at its registers,
 the mean of each register's early and late arrival. In sign-off it is the
-same in both modes (run: fifth routed pass; ``ring_clk``'s tree is that of
-the fourth routed pass, with the same figures).
+same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -117,19 +116,19 @@ the fourth routed pass, with the same figures).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 2.992 ns
-     - 1.656 ns
-     - 1.095 ns
+     - 2.654 ns
+     - 1.465 ns
+     - 0.968 ns
    * - ``ring_clk``
-     - 1.221 ns
-     - 0.698 ns
-     - 0.469 ns
+     - 1.118 ns
+     - 0.641 ns
+     - 0.434 ns
 
-The clock pins load the top's clock net with 31.2 fF on ``clk`` and 11.2 fF
-on ``ring_clk`` in the slow models, and with 30.1 fF and 10.9 fF in the fast
-ones (run: fifth routed pass). ``clk`` rose from 20.6 fF in the fourth
-routed pass, since the clock trim took out the delay cells between the
-port and three of the trunk's buffers, which the port now drives.
+The clock pins load the top's clock net with 36.5 fF on ``clk`` and 10.9 fF
+on ``ring_clk`` in the slow models, and with 35.5 fF and 10.7 fF in the fast
+ones. The ``clk`` port drives five cells of the tree directly: the trunk
+buffers of the clock gates and of bands 0 and 1, and the delay cells in
+front of the trunks of bands 2 and 3. ``ring_clk`` drives one buffer.
 
 Port budgets
 ------------
@@ -141,7 +140,7 @@ the register nearest the mean arrival of its clock at every corner. The
 top level must deliver an input within the maximum and keep it at least the
 minimum after the edge, and must capture an output with the given delay to
 spare. The register column names the register at the end of each port's
-worst path in the functional mode (run: third routed pass). Every stream
+path in the functional mode. Every stream
 input is captured in a register at the port. ``u_stream_in/port_beat`` holds
 ``s_axis_tlast`` in bit 0, ``s_axis_tuser`` in bits 3 to 1 and
 ``s_axis_tdata`` in bits 67 to 4, and ``u_stream_in/port_valid_raw`` holds
@@ -250,11 +249,11 @@ and may pick another register at each corner.
      - Reference register (clock pin)
      - Run
    * - ``clk``
-     - ``u_sweep/u_plane/distance_x[4]$_DFF_P_/CLK``
-     - fifth routed pass
+     - ``u_sweep/pipe_data[0][137]$_DFF_P_/CLK``
+     - release run
    * - ``ring_clk``
-     - ``u_ring_node/response_data[10]$_SDFFCE_PP0P_/CLK``
-     - fifth routed pass
+     - ``u_ring_node/access_write_data[12]$_DFFE_PP_/CLK``
+     - release run
 
 The resets are asserted asynchronously and released through a synchronizer
 of their own clock. Their delay to the registers is bounded at 12 ns with
@@ -275,38 +274,48 @@ output delay with a minimum of 0 ns, ``rst_n`` with ``clk`` and
    :header-rows: 1
 
    * - Chain
+     - Flops
      - First register (``scan_in``)
      - Last register (``scan_out``)
    * - 0
+     - 602
      - ``u_ram_seg4/rd_data[31]``
      - ``u_plane_accum/add_weighted_y[6]``
    * - 1
+     - 602
      - ``u_plane_accum/add_weighted_y[1]``
      - ``u_ram_seg0/rd_data[23]``
    * - 2
+     - 601
      - ``u_plane_accum/wait_gx[2]``
      - ``u_sweep/above_disparity[0][55]``
    * - 3
+     - 601
      - ``u_sweep/above_disparity[0][65]``
      - ``u_validate/acc_segment[3]``
    * - 4
+     - 601
      - ``u_sweep/pipe_data[0][182]``
      - ``u_sweep/pipe_user[0][15]``
    * - 5
+     - 601
      - ``u_ram_above_disp/rd_data[5]``
      - ``u_stream_out/store[9][7]``
    * - 6
+     - 601
      - ``u_stream_out/store[4][64]``
      - ``u_stream_out/store[9][23]``
    * - 7
+     - 601
      - ``u_stream_out/store[4][23]``
      - ``u_regs/g_edge[2].bank_value[13]``
    * - 8
+     - 74
      - ``u_ring_node/ring_out_valid``
      - ``u_ring_node/access_request``
 
-The chain ends are those of the third and fourth routed passes, and scan
-stitching may choose others in a later run.
+The chains and their ends are those of the release run's scan stitching,
+read from its log and the final layout.
 
 Power
 -----
@@ -316,8 +325,8 @@ wide and run horizontally from the west to the east die edge, so that the
 top's met5 grid continues them at the block's edges or over the block. The
 power grid stage places them at a pitch of 27.2 um with an offset of 13.6 um
 from the core's lower edge, which lies 16.32 um above the die's. Measured
-from the die's lower edge, the straps in the database are as follows (run:
-second routed pass).
+from the die's lower edge, the straps in the database are as follows, as
+the abstract's session reads them.
 
 .. list-table::
    :header-rows: 1
@@ -345,13 +354,12 @@ three pieces inside the core (x from 15.64 to 722.08 um, 829.04 to
 must not be relied on as a connection point.
 
 The specification limits the static IR drop to 3% of the supply on each
-rail. The block used 0.255% (4.60 mV) on ``VDD`` and 0.249% (4.48 mV) on
+rail. The block used 0.230% (4.14 mV) on ``VDD`` and 0.229% (4.12 mV) on
 ``VSS`` at the typical corner with the activity of the workload run, fed at
-both ends of every strap that crosses the die (run: fifth routed pass). The
-top level's drop between its supply pads and the block's edges must stay
-within the rest of the limit, 2.74% of the supply on each rail. Power at the
-typical corner is 70.4 mW, of which the SRAMs take 41.8 mW (run: fifth
-routed pass).
+both ends of every strap that crosses the die. The top level's drop
+between its supply pads and the block's edges must stay within the rest
+of the limit, 2.77% of the supply on each rail. Power at the typical
+corner is 66.9 mW, of which the SRAMs take 41.8 mW.
 
 SRAM estimates
 --------------
@@ -363,75 +371,79 @@ the power and IR drop below, the slack of every path that starts or ends at
 an SRAM, and the clock insertion to the SRAM clock pins, which is part of
 the models' earliest and latest insertion.
 
+The slacks below are read by ``scripts/integration_figures.tcl``
+(``make integration-figures``) on the final database with sign-off's
+extraction of each corner and the functional mode's constraints.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
    * - SRAM power at the typical corner
-     - 41.8 mW of 70.4 mW
-     - fifth routed pass
+     - 41.8 mW of 66.9 mW
    * - power of each SRAM, 1 kbyte and 2 kbyte macros
      - 3.14 mW and 4.63 mW
-     - third routed pass
    * - static IR drop, worst rail (``VDD``)
-     - 0.255% (4.60 mV)
-     - fifth routed pass
-   * - worst setup slack through an SRAM, ss_100C_1v60
-     - +2.948 ns, into ``u_ram_sweep1`` ``addr1[5]``
-     - third routed pass
-   * - worst hold slack through an SRAM, ff_n40C_1v95
-     - +0.199 ns, into ``u_ram_above_disp`` ``din0[6]``
-     - third routed pass
+     - 0.230% (4.14 mV)
+   * - worst setup slack into an SRAM, ss_100C_1v60
+     - +3.219 ns, ``u_ram_seg4`` ``csb1``
+   * - worst setup slack out of an SRAM, ss_100C_1v60
+     - +4.344 ns, ``u_ram_above_int`` ``dout1[0]``
+   * - worst hold slack into an SRAM, ff_n40C_1v95
+     - +0.086 ns, ``u_ram_above_disp`` ``din0[0]``
+   * - worst hold slack out of an SRAM, ff_n40C_1v95
+     - +6.197 ns, ``u_ram_seg0`` ``dout1[1]``
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions from their final
-databases, ``drv`` from ``build/flow`` and ``drv_eco`` from ``build/eco``.
-Each view is written by ``flow/final.tcl`` in an OpenROAD session of its
-own with at most two threads, and each session fails when a check on its
-file fails. ``make final FINAL_REVISION=drv_eco`` writes the stepping's
-final database alone. The files below are those of ``drv``. The stepping's
-have the same names, with ``build/eco`` for ``build/flow`` and
-``build/handoff/drv_eco`` for ``build/handoff/drv``.
+databases, ``drv`` from ``build/flow`` and ``drv_eco`` from ``build/eco``,
+and gathers each revision's package in ``build/package/drv`` and
+``build/package/drv_eco``. The release notes list the package's files, and
+which of them the repository keeps under ``handoff/``. Each view is written
+by ``flow/final.tcl`` in an OpenROAD session of its own with at most two
+threads, and each session fails when a check on its file fails.
+``scripts/handoff_package.py`` then copies the views into the package,
+notes in each kept file that it is generated, writes the stepping's change
+list and the manifest.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Contents
-   * - layout
-     - ``build/flow/6_final.gds``, ``6_final.odb``, ``6_final.def``
-     - the routed and filled block, with the SRAMs' and cells' GDS merged
-       in
+     - Package file
+     - Written from
    * - netlists
-     - ``build/flow/6_final.v``, ``6_final_pg.v``
-     - without and with supply pins, the first without the cells that have
-       no signal pin (taps, fill, decap)
+     - ``drv_top.v``, ``drv_top_pg.v``
+     - ``6_final.v`` and ``6_final_pg.v`` of the final stage, without and
+       with supply pins, the first without the cells that have no signal
+       pin (taps, fill, decap)
+   * - layout
+     - ``drv_top.gds``
+     - ``6_final.gds``, the final DEF with the cells' and SRAMs' GDS merged
+       in by KLayout
    * - abstract
-     - ``build/handoff/drv/drv_top.lef``
+     - ``drv_top.lef``
      - 183 signal pins on met2 and met3 at the die edges, ``VDD`` (USE
        POWER) with one port for each of its 69 met5 straps and ``VSS``
        (USE GROUND) with 67, and an obstruction over the whole outline on
        nwell, pwell, li1 and met1 to met4, with none on met5
    * - timing models
-     - ``build/handoff/drv/drv_top_func_slow.lib``, ``drv_top_func_fast.lib``,
+     - ``drv_top_func_slow.lib``, ``drv_top_func_fast.lib``,
        ``drv_top_shift_slow.lib``, ``drv_top_shift_fast.lib``
      - for each mode and corner, the setup and hold of each input against
        its clock, clock-to-output delay and transition by load, the
        earliest and latest clock insertion, and the pin capacitances
    * - parasitics
-     - ``build/handoff/drv/drv_top_max.spef``, ``drv_top_min.spef``,
-       ``drv_top_nom.spef``
+     - ``drv_top_max.spef``, ``drv_top_min.spef``, ``drv_top_nom.spef``
      - every signal net, extracted with the kit's OpenRCX rules for the
        maximum, minimum and nominal RC corners and the cut resistances of
        the kit's nominal technology LEF; the maximum serves ss_100C_1v60 and
        the minimum ff_n40C_1v95, as in sign-off
    * - constraints
-     - ``build/handoff/drv/drv_func.sdc``, ``drv_shift.sdc``
+     - ``drv_func.sdc``, ``drv_shift.sdc``
      - for each mode, the clocks, uncertainties, propagated clocks, case
        analysis, derates, port drivers and loads, transition limits, port
        budgets and exceptions
@@ -446,23 +458,16 @@ met1 to met4 are obstructed and that met5 is not.
 Each timing model is written with one corner loaded, because with both
 corners loaded the fast model takes its clock-to-output times from the slow
 corner. The mode's constraints are read before the parasitics. Read the
-other way round, the 20 fF of ``set_load`` stayed on the clock port while
-the model was written, which added 20 fF to its pin capacitance and about
-0.1 ns to its insertion. ``write_timing_model`` sets the constraints' port
-delays, loads and derates aside while it works, so the models contain none
-of the block's derates (5% on cells and nets, 10% on the SRAMs). This was
-confirmed on the slow functional model, which came out the same with the
-derates of the constraints, without any derate and with late derates of 2.0
-(run: second routed pass). The top level must apply the derates to the
-models' arcs itself.
-
-The models are written without the constraints' port drivers. With a
-driver in place, ``write_timing_model`` counted its delay into every arc:
-with ``buf_1`` at every input the earliest ``clk`` insertion of the slow
-model rose by 0.522 ns, and with ``buf_16`` in place of ``buf_4`` it fell by
-0.122 ns (run: second routed pass). The top level times its own drivers into
-the models' pin capacitances. Each model reads the extraction of its own RC
-corner.
+other way round, the constraints' ``set_load`` stays on the clock port while
+the model is written and adds its 20 fF to the pin capacitance and to the
+insertion. ``write_timing_model`` sets the constraints' port delays, loads
+and derates aside while it works, so the models contain none of the
+block's derates (5% on cells and nets, 10% on the SRAMs), and the top level
+must apply them to the models' arcs itself. The models are also written
+without the constraints' port drivers, since ``write_timing_model`` counts
+a driver's delay into every arc. The top level times its own drivers into
+the models' pin capacitances. Each model reads the extraction of its own
+RC corner.
 
 The constraints are written by ``write_sdc`` after the mode's constraints
 and the parasitics are read. The project's constraints source the sign-off
@@ -470,10 +475,7 @@ tool's ``at_mean_arrival`` procedure for the port budgets. The written files
 contain its result, a ``-reference_pin`` on every input and output delay,
 and no ``source`` command or procedure call, and the final stage fails if
 one is left. They keep ``set_propagated_clock`` on both clocks and every
-port budget. Read back alone into a session with both corners and the SPEF,
-with ``source`` disabled, each file gave no warning and the same worst setup
-and hold slack at both corners as the project's constraints of that run
-(run: third routed pass).
+port budget.
 
 .. list-table::
    :header-rows: 1
@@ -483,24 +485,21 @@ and hold slack at both corners as the project's constraints of that run
      - Time on 2 threads
    * - final database
      - ``6_final.odb``, ``.def``, ``.v``, ``_pg.v``
-     - 34 s
-   * - parasitics, each RC corner
-     - ``drv_top_max.spef``, ``drv_top_min.spef``, ``drv_top_nom.spef``
-     - 25 s on 4 threads (run: close stage trials)
+     - 18 s
    * - abstract
      - ``drv_top.lef``
-     - 8 s
+     - 6 s
    * - timing model, each mode and corner
      - ``drv_top_MODE_CORNER.lib``
-     - 22 to 24 s
+     - 12 to 15 s
    * - constraints, each mode
      - ``drv_MODE.sdc``
-     - 32 to 37 s
+     - 20 to 21 s
    * - GDS (KLayout)
      - ``6_final.gds``
-     - 15 s
+     - 7 s
 
-The times are those of the base's hand-off views in the fourth routed pass.
+The times are those of the base's views in the release run.
 
 Stepping
 --------
@@ -509,7 +508,7 @@ The stepping ``drv_eco`` has the same ports, outline, supply pins, clock
 tree and macros as the base, so the supply figures above hold for both. Its
 clock insertion on its own extraction is 2.938 ns at the latest register
 and 2.337 ns at the earliest, against 2.952 and 2.355 ns in the base, since
-the ECO changed wires beside the frozen tree (run: ninth routed pass). Its
+the ECO changed wires beside the frozen tree. Its
 views read its own limits, 60 ps of hold uncertainty and 0.75 ns of
 transition. The base column below is timed at the stepping's limits; the
 base's hold with 60 ps and its transitions come from the ECO's timing of
@@ -547,7 +546,69 @@ sign-off.
      -
      - 0.26%
 
-The stepping signs off (SIGNOFF PASS, run: ninth routed pass).
+The stepping signs off (SIGNOFF PASS). The counts of changed cells are
+those of the project's own check ``eco_changes``. The change list in the stepping's package names each of them,
+and also the 60 antenna diodes that the ECO's routing added.
+
+Margins
+-------
+
+The block assumes that each clock reaches its port with no source latency
+of its own, driven by a ``buf_4`` with 20 fF of load on the port, which is
+a rising transition at the ``clk`` port of 0.260 ns at ss_100C_1v60 and
+0.120 ns at ff_n40C_1v95, and 0.150 ns and 0.070 ns at ``ring_clk``. Every
+insertion above counts from the port. The margins below are those that
+the top level can use up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``drv``
+     - ``drv_eco``
+   * - clock transition, ss_100C_1v60
+     - 0.75 ns
+     - 0.727 ns (23 ps left)
+     - 0.741 ns (9 ps left)
+   * - ``clk`` insertion, ss_100C_1v60
+     - 3.0 ns
+     - 2.952 ns (48 ps left)
+     - 2.938 ns (62 ps left)
+   * - ``clk`` skew, ss_100C_1v60
+     - 0.7 ns
+     - 0.597 ns
+     - 0.601 ns
+   * - hold WNS at ff_n40C_1v95
+     - 0 ns, with 40 ps and 60 ps of uncertainty
+     - +0.021 ns
+     - +0.024 ns
+   * - setup WNS, functional mode, ss_100C_1v60
+     - 0 ns, with 0.36 ns of uncertainty
+     - +0.211 ns
+     - +0.747 ns
+
+The clock transition is that of ``clock_band_22_net``, the accumulator
+gate's band net to its taps in another band, on met3 and met4. The top
+level uses these margins up in the following ways.
+
+- A slower clock edge at the port than the ``buf_4`` gives delays the
+  cells that the port drives, and every insertion with them.
+- Top-level wires on met5 over the block couple to the block's met3 and
+  met4 clock nets, which the block's extraction sees only under its own
+  straps. This raises the clock transition first, where the stepping has
+  9 ps left.
+- The block is timed at the corners' nominal supply. A top-level drop
+  beyond the block's own 0.23% slows the whole tree, raising insertion,
+  transition and the setup of the worst path.
+- More clock uncertainty than 40 ps (the base) or 60 ps (the stepping), or
+  derates above 5% on the block's cells and wires, use up the hold
+  margin at ff_n40C_1v95. The worst hold path runs inside the block, from
+  ``u_plane_solve/state[3]`` to the scan input of ``u_ram_seg0/rd_data[8]``,
+  between two branches of the tree, so the top level's skew to other
+  blocks does not reach it.
+- The worst setup path ends at the ``s_axis_tready`` output, whose 5.4 ns
+  of output delay the top level must not exceed.
 
 Open items
 ----------
@@ -555,10 +616,10 @@ Open items
 - ``drv`` is not signed off. Every sign-off check passes except the
   die-area goal: the die of 4,386,000 um2 is over the specification's
   3,470,000 um2, and utilization is 19.9% against 45%. The project's own
-  checks pass otherwise, the clock check among them (run: ninth routed
-  pass).
-- ``drv_eco`` signs off, and its own checks pass (run: ninth routed pass).
-  Its clock transition is 0.741 ns against the cap of 0.75 ns.
+  checks pass otherwise, the clock check among them. The release notes
+  give the cause and the best outline tried.
+- ``drv_eco`` signs off, and its own checks pass. Its clock transition is
+  0.741 ns against the cap of 0.75 ns.
 - The models contain no derates, as described above.
 - Timing, power and IR drop through the SRAMs are estimates from their
   typical-only views.

@@ -505,6 +505,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 301,029
      - ninth routed pass
 
+   * - release run, base, from a clean checkout
+     - sign-off (open: die area)
+     - 0.211
+     - 0
+     - 0.021
+     - -
+     - clean
+     - 301,029
+     - release run
+
 Records
 -------
 
@@ -533,3 +543,4 @@ Records
    2026-12-22-seventh-routed-pass
    2026-12-22-eighth-routed-pass
    2026-12-23-ninth-routed-pass
+   2026-12-23-release-run
