@@ -16,7 +16,7 @@ is signed off. The base is not, since its die is over the area goal.
    * - flow of the release run
      - 00b6a23
    * - release
-     - the commit that adds these notes
+     - 3d49f3f, the commit that added these notes
 
 The flow commit has the same flow stages as commit 76a370e, the flow of
 the ninth routed pass, and adds the hand-off package of the next section,
@@ -108,13 +108,15 @@ Verdicts
      - ``signoff run --release`` on the release commit
    * - ``drv``
      - SIGNOFF OPEN drv (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
-     - (run on a clean checkout of this commit once it is made)
+     - SIGNOFF FAIL drv (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
    * - ``drv_eco``
      - SIGNOFF PASS drv_eco: 31 passed; not applicable: levels, faults, record
-     - (run on a clean checkout of this commit once it is made)
+     - SIGNOFF PASS drv_eco: 32 passed; not applicable: levels, faults
 
-The release bars leave nothing open, so ``drv`` is expected to fail
-there on its die-area goal alone. The project's own checks passed on both revisions in
+The release bars leave nothing open, so ``drv`` fails there on its
+die-area goal alone; every other check passed on both revisions, the
+record check among them, which the release run itself, writing the
+record, did not compare. The project's own checks passed on both revisions in
 the release run, apart from the base's utilization, which
 ``signoff/pending`` lists.
 

@@ -56,12 +56,17 @@ route.
      - SIGNOFF PASS drv_eco: 31 passed; not applicable: levels, faults, record
      - OWN CHECKS PASS
 
-``signoff run --release`` on both configurations of the release commit,
-from a clean checkout of it on this run's build, runs once that commit is
-made; its verdicts are added here by the commit that follows it.
+``signoff run --release`` on both configurations of the release commit
+3d49f3f, from a clean checkout of it on this run's build, each on 7 jobs
+side by side (drv 559 s, drv_eco 585 s), gave::
 
-The release bars leave nothing open, so ``drv`` is expected to fail there
-on its goals alone, the die area.
+    SIGNOFF FAIL drv (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+    SIGNOFF PASS drv_eco: 32 passed; not applicable: levels, faults
+
+The release bars leave nothing open, so ``drv`` fails there on its goals
+alone, the die area. The record check, which the release run did not
+compare since it wrote the record, passed on both revisions (18 and 17
+figures).
 
 Stage times
 -----------

@@ -128,13 +128,16 @@ Release 1.0 is described in its release notes, [Release 1.0](doc/release.rst): t
 commits of the flow and of the release, what is delivered for each
 revision, the verdicts, the open items with their best figures, the
 margins that the top level must know, and what would be tried next.
-`signoff run --release` on both configurations of the release commit,
-from a clean checkout of it on the release run's build, gave:
+`signoff run --release` on both configurations of the release commit
+3d49f3f, from a clean checkout of it on the release run's build, gave the
+verdicts below. Its bars let nothing stand open, so the base fails there
+on the die-area goal alone; every other check passed, the record check
+among them, which compares the figures with `runs/signoff.csv`.
 
 | Revision | `make signoff` (release run) | `signoff run --release` |
 |---|---|---|
-| `drv` | SIGNOFF OPEN drv (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record | (run on a clean checkout of this commit once it is made) |
-| `drv_eco` | SIGNOFF PASS drv_eco: 31 passed; not applicable: levels, faults, record | (run on a clean checkout of this commit once it is made) |
+| `drv` | SIGNOFF OPEN drv (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record | SIGNOFF FAIL drv (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults |
+| `drv_eco` | SIGNOFF PASS drv_eco: 31 passed; not applicable: levels, faults, record | SIGNOFF PASS drv_eco: 32 passed; not applicable: levels, faults |
 
 The hand-off package of each revision is in `build/package/` after
 `make signoff`; its abstract, timing models, constraints, change list and
