@@ -1,9 +1,9 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-SIGNOFF := signoff run signoff/drv.toml
+SIGNOFF = signoff run signoff/drv.toml -D outline=$(FLOW_OUTLINE)
 
-.PHONY: all ci model-test cases bench coverage early reset-xcheck scan-shift signoff own-checks integration-figures clean
+.PHONY: all ci model-test cases bench coverage early reset-xcheck scan-shift signoff supply-points own-checks integration-figures clean
 
 all: place
 
@@ -45,9 +45,18 @@ signoff: handoff-drv
 	$(SIGNOFF) --out build/signoff/drv -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	scripts/own_checks.sh build/signoff/drv drv || status=1; \
 	$(MAKE) handoff-drv_eco || status=1; \
-	signoff run signoff/drv_eco.toml --out build/signoff/drv_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/drv_eco.toml -D outline=$(FLOW_OUTLINE) --out build/signoff/drv_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh build/signoff/drv_eco drv_eco || status=1; \
 	exit $$status
+
+# the feed points of the outline's power grid, for both sign-off configurations
+supply-points: $(FLOW_BUILD)/pdn.odb
+	{ echo "# the feed points of the outline's power grid, written by make supply-points"; \
+	  echo "# (scripts/power_sources.tcl on the power grid stage's database)"; echo "[power]"; \
+	  env CHECK_DB=$(FLOW_BUILD)/pdn.odb $(FLOW_OPENROAD) scripts/power_sources.tcl | grep "^sources\."; } \
+	    > signoff/supply-$(FLOW_OUTLINE).toml.new
+	test $$(grep -c "^sources\." signoff/supply-$(FLOW_OUTLINE).toml.new) -eq 2
+	mv signoff/supply-$(FLOW_OUTLINE).toml.new signoff/supply-$(FLOW_OUTLINE).toml
 
 own-checks:
 	scripts/own_checks.sh build/signoff/drv

@@ -1,4 +1,4 @@
-set build build/flow
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set macro_views build/flowtmp
 set netlist $build/1_synth.v
 set platform $::env(FLOW_HOME)/platforms/sky130hd
@@ -19,6 +19,46 @@ set allowed_orientations {R0 MX MY}
 set top_signal_layer met4
 set pin_layers {met2 met3}
 set scan_chains 9
+
+# outline
+# 1.0 is release 1.0's die: the widest macro row with gaps of at least
+# $minimum_gap and the grid's straps through the gaps. The others give the
+# die area and aspect, size each gap by the tracks that cross it and keep
+# the gaps free of rows and straps (floorplan document, gaps).
+set outline 1.0
+if {[info exists ::env(FLOW_OUTLINE)]} {
+    set outline $::env(FLOW_OUTLINE)
+}
+set outlines {
+    1.0 {}
+    4.20 {die_area 4200000 aspect 1.30}
+    4.05 {die_area 4050000 aspect 1.30}
+    3.90 {die_area 3900000 aspect 1.35}
+}
+if {![dict exists $outlines $outline]} {
+    error "outline $outline is not one of [dict keys $outlines]"
+}
+set outline_settings [dict get $outlines $outline]
+
+# signal and clock tracks at the widest cut through each gap, on the
+# release 1.0 database (scripts/gap_traffic.tcl)
+set gap_tracks {
+    {u_ram_rdisp u_ram_above_int} 73
+    {u_ram_above_int u_ram_above_disp} 159
+    {u_ram_above_disp u_ram_sweep1} 74
+    {u_ram_sweep0 u_ram_seg0} 156
+    {u_ram_seg0 u_ram_seg1} 144
+    {u_ram_seg2 u_ram_seg3} 90
+    {u_ram_seg3 u_ram_seg4} 61
+}
+# horizontal tracks that each band needs, in micrometres of release 1.0's
+# band: its height times the share of the met3 tracks in use at the band's
+# busiest column in that release's global route (scripts/guide_overflow.py)
+set band_tracks {north_band 121.7 band_1 176.6 band_2 166.4}
+# a gap is at least wide enough that its widest cut takes this share of the
+# met2 and met4 tracks that global routing may use there, the load of the
+# busiest gap of release 1.0
+set gap_track_load 0.7
 
 # global route
 set groute_input cts
@@ -168,6 +208,48 @@ proc pending_keys {} {
     }
     close $file
     return $keys
+}
+
+# gaps between neighbouring macros of a row, each as {west east x0 y0 x1 y1}
+# in database units, the height being what both macros share
+proc macro_gaps {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set gaps {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set east ""
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$other_box xMin] >= [$box xMax]
+                    && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]
+                    && ($east eq "" || [$other_box xMin] < [[$east getBBox] xMin])} {
+                set east $other
+            }
+        }
+        if {$east ne ""} {
+            set east_box [$east getBBox]
+            lappend gaps [list [string map {/u_sram ""} [$inst getName]] [string map {/u_sram ""} [$east getName]] \
+                [$box xMax] [expr {max([$box yMin], [$east_box yMin])}] \
+                [$east_box xMin] [expr {min([$box yMax], [$east_box yMax])}]]
+        }
+    }
+    return $gaps
+}
+
+# narrowest width of a gap that carries this many tracks at its widest cut
+proc gap_minimum {tracks} {
+    global groute_adjustments gap_track_load
+    set per_micron 0.0
+    foreach name {met2 met4} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set per_micron [expr {$per_micron + (1.0 - [dict get $groute_adjustments $name]) / [ord::dbu_to_microns [$layer getPitch]]}]
+    }
+    return [expr {$tracks / $gap_track_load / $per_micron}]
 }
 
 proc save_stage {name} {

@@ -56,20 +56,61 @@ set core_area [expr {$cell_area * $growth_allowance / $target_utilization + $mac
 set site_width 0.46
 set row_height 2.72
 
-# widen the core where the widest macro row would leave gaps under the
-# minimum, with a site to spare for snapping each macro to the site grid
-set narrowest [expr {sqrt($core_area * $target_aspect)}]
-foreach row $macro_rows width $row_widths {
-    set gaps [expr {[llength $row] / 2 - 1}]
-    set narrowest [expr {max($narrowest, $width + $gaps * ($minimum_gap + $site_width))}]
-}
-set core_width [expr {ceil($narrowest / $site_width) * $site_width}]
+if {$outline eq "1.0"} {
+    # widen the core where the widest macro row would leave gaps under the
+    # minimum, with a site to spare for snapping each macro to the site grid
+    set narrowest [expr {sqrt($core_area * $target_aspect)}]
+    foreach row $macro_rows width $row_widths {
+        set gaps [expr {[llength $row] / 2 - 1}]
+        set narrowest [expr {max($narrowest, $width + $gaps * ($minimum_gap + $site_width))}]
+    }
+    set core_width [expr {ceil($narrowest / $site_width) * $site_width}]
 
-# the rows fix the width, so the height comes from the aspect wherever the
-# utilization target alone would give a flatter core: at 45% the bands were
-# too thin to route
-set core_height [expr {max($core_area / $core_width, $core_width / $target_aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+    # the rows fix the width, so the height comes from the aspect wherever the
+    # utilization target alone would give a flatter core: at 45% the bands were
+    # too thin to route
+    set core_height [expr {max($core_area / $core_width, $core_width / $target_aspect)}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+} else {
+    # the die from its area and aspect, less the margins below
+    set die_width [expr {sqrt([dict get $outline_settings die_area] * [dict get $outline_settings aspect])}]
+    set die_height [expr {[dict get $outline_settings die_area] / $die_width}]
+    set core_width [expr {round(($die_width - 2 * 15.64) / $site_width) * $site_width}]
+    # the height is a multiple of five rows, half the pitch of the met5 straps
+    set core_height [expr {round(($die_height - 2 * 16.32) / (5 * $row_height)) * 5 * $row_height}]
+}
+
+# gap widths
+# 1.0 shares each row's spare width equally. Otherwise each gap takes a
+# share of it by the tracks that cross it, and none may fall below the width
+# at which its widest cut fills $gap_track_load of the tracks.
+set row_gaps {}
+foreach row $macro_rows width $row_widths {
+    set names [lmap {name orientation} $row {set name}]
+    set widths {}
+    if {$outline eq "1.0"} {
+        foreach west [lrange $names 0 end-1] {
+            lappend widths [expr {($core_width - $width) / ([llength $names] - 1)}]
+        }
+    } else {
+        # a site per gap is kept for snapping the macros to the site grid
+        set spare [expr {$core_width - $width - ([llength $names] - 1) * $site_width}]
+        set tracks {}
+        foreach west [lrange $names 0 end-1] east [lrange $names 1 end] {
+            lappend tracks [dict get $gap_tracks [list $west $east]]
+        }
+        set total [tcl::mathop::+ {*}$tracks]
+        foreach west [lrange $names 0 end-1] east [lrange $names 1 end] count $tracks {
+            set gap [expr {$spare * $count / $total}]
+            if {$gap < [gap_minimum $count]} {
+                error [format "floorplan: the gap between %s and %s would be %.1f um, under its %.1f um" \
+                    $west $east $gap [gap_minimum $count]]
+            }
+            lappend widths $gap
+        }
+    }
+    lappend row_gaps $widths
+}
 puts [format "floorplan: cells %.0f um2 x %.2f / %.2f + macros %.0f um2 = core %.0f x %.0f um" \
     $cell_area $growth_allowance $target_utilization $macro_area $core_width $core_height]
 
@@ -92,8 +133,16 @@ source $platform/make_tracks.tcl
 # thinnest band and overflowed.
 set south_band_minimum 20.0
 set free_height [expr {$core_height - [tcl::mathop::+ {*}$row_heights] - $south_band_minimum}]
-foreach band {north_band band_1 band_2} {
-    set $band [expr {$free_height / 3}]
+if {$outline eq "1.0"} {
+    foreach band {north_band band_1 band_2} {
+        set $band [expr {$free_height / 3}]
+    }
+} else {
+    # the other outlines share it by each band's horizontal traffic
+    set total [tcl::mathop::+ {*}[dict values $band_tracks]]
+    foreach band {north_band band_1 band_2} {
+        set $band [expr {$free_height * [dict get $band_tracks $band] / $total}]
+    }
 }
 
 # SRAM top edges on the global-route grid (6.9 um from the die's origin).
@@ -122,12 +171,11 @@ if {$north_band < 4 * $macro_halo} {
 }
 puts [format "floorplan: bands north %.1f, 1 %.1f, 2 %.1f, south %.1f um" $north_band $band_1 $band_2 $south_band]
 
-# macros, flush with the core at both ends of each row, with equal gaps
+# macros, flush with the core at both ends of each row
 set channels {}
-foreach row $macro_rows row_top $row_tops row_height $row_heights width $row_widths {
-    set gap [expr {($core_width - $width) / ([llength $row] / 2 - 1)}]
+foreach row $macro_rows row_top $row_tops row_height $row_heights gaps $row_gaps {
     set x $core_left
-    foreach {name orientation} $row {
+    foreach {name orientation} $row gap [concat $gaps 0] {
         lassign [macro_size $name] macro_width macro_height
         if {$macro_height == $row_height} {
             set y [expr {$row_top - $macro_height}]
@@ -148,7 +196,7 @@ foreach row $macro_rows row_top $row_tops row_height $row_heights width $row_wid
         set left_top [expr {$y + $macro_height}]
         set x [expr {$x + $macro_width + $gap}]
     }
-    puts [format "floorplan: row at %.2f um, gaps %.1f um" $row_top $gap]
+    puts [format "floorplan: row at %.2f um, gaps %s um" $row_top [join [lmap gap $gaps {format %.1f $gap}] ", "]]
 }
 
 # macro checks
@@ -188,18 +236,37 @@ foreach inst $macros {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # channels
-# logic in the gaps between the macros of a row draws nets across the macro
-# beside it. Keep the gaps for routing and buffers wherever the bands alone
-# hold the cells at the placement density.
-set band_rows [expr {$core_width * ($north_band + $band_1 + $band_2 + $south_band - 6 * $macro_halo)}]
-set band_density [expr {$cell_area * $placed_growth / $band_rows}]
-if {$band_density <= $placement_density} {
-    foreach channel $channels {
-        create_blockage -region $channel -soft
+if {$outline eq "1.0"} {
+    # logic in the gaps between the macros of a row draws nets across the
+    # macro beside it. Keep the gaps for routing and buffers wherever the
+    # bands alone hold the cells at the placement density.
+    set band_rows [expr {$core_width * ($north_band + $band_1 + $band_2 + $south_band - 6 * $macro_halo)}]
+    set band_density [expr {$cell_area * $placed_growth / $band_rows}]
+    if {$band_density <= $placement_density} {
+        foreach channel $channels {
+            create_blockage -region $channel -soft
+        }
+        puts [format "floorplan: gaps kept free, the bands hold the cells at %.2f" $band_density]
+    } else {
+        puts [format "floorplan: gaps open to cells, the bands alone would hold them at %.2f" $band_density]
     }
-    puts [format "floorplan: gaps kept free, the bands hold the cells at %.2f" $band_density]
 } else {
-    puts [format "floorplan: gaps open to cells, the bands alone would hold them at %.2f" $band_density]
+    # the gaps carry only routes: no rows, so no cells, rails or straps.
+    # The short rows that cut_rows leaves between the keep-outs at a gap's
+    # ends go too, since the grid cannot reach them without a strap in the gap.
+    set removed 0
+    set reach [ord::microns_to_dbu [expr {2 * $macro_halo}]]
+    foreach gap [macro_gaps] {
+        lassign $gap west east x0 y0 x1 y1
+        foreach row [[ord::get_db_block] getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+                odb::dbRow_destroy $row
+                incr removed
+            }
+        }
+    }
+    puts "floorplan: $removed rows removed from the gaps"
 }
 
 # pins

@@ -1,4 +1,12 @@
-FLOW_BUILD := build/flow
+# a trial builds in a folder of its own: make groute FLOW_BUILD=build/trials/NAME
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
+# the outline, one of those in flow/common.tcl
+FLOW_OUTLINE ?= 1.0
+export FLOW_OUTLINE
+# a seed for global routing, only to measure how far its results spread
+FLOW_GROUTE_SEED ?=
+export FLOW_GROUTE_SEED
 FLOW_VIEWS := build/flowtmp
 FLOW_ORFS := $(FLOW_BUILD)/orfs
 FLOW_NETLIST := $(FLOW_ORFS)/results/sky130hd/drv/base/1_2_yosys.v
@@ -21,14 +29,15 @@ FLOW_INPUTS_views := flow/macro_views.py \
         $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib \
         $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/$(sram).spice)
 FLOW_INPUTS_synth := $(FLOW_RTL) flow/config.mk $(FLOW_MACRO_VIEWS)
-FLOW_INPUTS_floorplan := $(FLOW_BUILD)/1_synth.v flow/common.tcl flow/floorplan.tcl $(FLOW_SDC)
+FLOW_INPUTS_floorplan := $(FLOW_BUILD)/1_synth.v flow/common.tcl flow/floorplan.tcl $(FLOW_SDC) $(FLOW_BUILD)/settings/outline
 FLOW_INPUTS_pdn := $(FLOW_BUILD)/floorplan.odb flow/common.tcl flow/pdn.tcl
 FLOW_INPUTS_tap := $(FLOW_BUILD)/pdn.odb flow/common.tcl flow/tap.tcl
 FLOW_INPUTS_scan := $(FLOW_BUILD)/tap.odb flow/common.tcl flow/scan.tcl $(FLOW_SDC)
 FLOW_INPUTS_place := $(FLOW_BUILD)/scan.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
 FLOW_INPUTS_stitch := $(FLOW_BUILD)/place.odb flow/common.tcl flow/stitch.tcl $(FLOW_SDC)
 FLOW_INPUTS_cts := $(FLOW_BUILD)/stitch.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $(FLOW_SDC)
-FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl flow/clock_balance.tcl $(FLOW_SDC)
+FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl flow/clock_balance.tcl $(FLOW_SDC) \
+    $(FLOW_BUILD)/settings/groute_seed
 FLOW_INPUTS_droute := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/droute.tcl flow/clock_guides.tcl $(FLOW_SDC)
 FLOW_INPUTS_route := $(FLOW_BUILD)/droute.odb flow/common.tcl flow/route.tcl flow/clock_guides.tcl $(FLOW_SDC)
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
@@ -39,7 +48,7 @@ FLOW_INPUTS_close := $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/close/ss_100C_1v60.spe
     $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/eco.tcl $(FLOW_SDC) \
     flow/extract.tcl $(FLOW_RCX_RULES_max) $(FLOW_RCX_RULES_min) $(FLOW_KIT_TECH_LEF)
 
-.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route trim close route-image check-floorplan check-clock flow-force
+.PHONY: synth floorplan pdn tap scan place stitch cts groute droute route trim close route-image check-floorplan check-clock groute-trial flow-force
 
 # a stamp changes only when the content of an input does, so that a stage
 # reruns on a changed input and not on a touched one. A stage of another
@@ -52,6 +61,15 @@ endef
 $(foreach stage,views synth floorplan pdn tap scan place stitch cts groute droute route image trim close,$(eval $(call flow_stamp,$(stage))))
 
 flow-force:
+
+# settings that stages read from the environment, kept as files that change
+# only with their value
+$(FLOW_BUILD)/settings/outline: flow-force
+	@mkdir -p $(@D)
+	@echo "$(FLOW_OUTLINE)" | cmp -s - $@ || echo "$(FLOW_OUTLINE)" > $@
+$(FLOW_BUILD)/settings/groute_seed: flow-force
+	@mkdir -p $(@D)
+	@echo "$(FLOW_GROUTE_SEED)" | cmp -s - $@ || echo "$(FLOW_GROUTE_SEED)" > $@
 
 $(FLOW_MACRO_VIEWS) &: $(FLOW_BUILD)/stamps/views.md5
 	python3 flow/macro_views.py $(PDK_ROOT) $(FLOW_VIEWS)
@@ -138,3 +156,19 @@ check-floorplan: $(FLOW_BUILD)/stitch.odb
 
 check-clock: $(FLOW_BUILD)/cts.odb
 	env CHECK_DB=$(FLOW_BUILD)/cts.odb $(FLOW_OPENROAD) scripts/check_clock.tcl
+
+# an outline trial's figures after the global-route stage: setup after the
+# stage's repair, overflow that the clock guides add, and the clock tree
+# after the stage's balance (outline study)
+groute-trial: $(FLOW_BUILD)/groute.odb
+	$(FLOW_OPENROAD) scripts/groute_trial.tcl > $(FLOW_BUILD)/log/groute_trial.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/log/groute_trial.log; exit 1; }
+	-env CHECK_DB=$(FLOW_BUILD)/groute.odb $(FLOW_OPENROAD) scripts/check_clock.tcl > $(FLOW_BUILD)/log/groute_clock.log 2>&1
+	python3 scripts/guide_overflow.py $(FLOW_BUILD)/trial/capacity.txt $(FLOW_BUILD)/trial/before.guide \
+	    $(FLOW_BUILD)/trial/after.guide > $(FLOW_BUILD)/log/guide_overflow.log
+	@grep -h "^floorplan:" $(FLOW_BUILD)/log/floorplan.log
+	@grep -h "^Total \|^met[1-4] .*%.*/" $(FLOW_BUILD)/log/groute.log | head -5
+	@grep -h "^timing:\|^groute:" $(FLOW_BUILD)/log/groute.log
+	@grep -h "^timing:\|^groute_trial:" $(FLOW_BUILD)/log/groute_trial.log
+	@grep -h "^clk:\|^ring_clk:" $(FLOW_BUILD)/log/groute_clock.log || { echo "groute-trial: no clock figures"; exit 1; }
+	@cat $(FLOW_BUILD)/log/guide_overflow.log

@@ -25,6 +25,10 @@ foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+if {[info exists ::env(FLOW_GROUTE_SEED)] && $::env(FLOW_GROUTE_SEED) ne ""} {
+    set_global_routing_random -seed $::env(FLOW_GROUTE_SEED)
+}
+
 # the overflow left after 15 rounds of rerouting did not fall further
 set groute_iterations 15
 global_route -congestion_iterations $groute_iterations -congestion_report_file $build/congestion.rpt -allow_congestion -verbose

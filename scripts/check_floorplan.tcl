@@ -27,6 +27,7 @@ proc microns {value} {
 
 # utilization: cells and taps over the core outside the macros
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
@@ -66,30 +67,39 @@ if {$utilization < $lowest} {
     miss utilization "the core is larger than the target needs"
 }
 
-# aspect: the target, unless the widest macro row with its minimum gaps sets the width
+# aspect: for 1.0 the target, unless the widest macro row with its minimum
+# gaps sets the width; for the other outlines their own aspect
 set width [microns [$core dx]]
 set height [microns [$core dy]]
-set row_widths {}
-foreach inst $macros {
-    set box [$inst getBBox]
-    set row [$box yMax]
-    foreach other $macros {
-        set other_box [$other getBBox]
-        if {[$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
-            set row [expr {max($row, [$other_box yMax])}]
-        }
-    }
-    dict lappend row_widths $row [microns [$box getDX]]
-}
-set widest_row 0.0
-dict for {row widths} $row_widths {
-    set needed [expr {[tcl::mathop::+ {*}$widths] + ([llength $widths] - 1) * ($minimum_gap + 0.46)}]
-    set widest_row [expr {max($widest_row, $needed)}]
-}
 set aspect [expr {$width / $height}]
-puts [format "core %.0f x %.0f um, aspect %.2f, widest macro row needs %.0f um" $width $height $aspect $widest_row]
-if {abs($aspect - $target_aspect) > 0.1 && $width > $widest_row + 1.0} {
-    miss aspect [format "core aspect %.2f" $aspect]
+if {$outline eq "1.0"} {
+    set row_widths {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set row [$box yMax]
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+                set row [expr {max($row, [$other_box yMax])}]
+            }
+        }
+        dict lappend row_widths $row [microns [$box getDX]]
+    }
+    set widest_row 0.0
+    dict for {row widths} $row_widths {
+        set needed [expr {[tcl::mathop::+ {*}$widths] + ([llength $widths] - 1) * ($minimum_gap + 0.46)}]
+        set widest_row [expr {max($widest_row, $needed)}]
+    }
+    puts [format "core %.0f x %.0f um, aspect %.2f, widest macro row needs %.0f um" $width $height $aspect $widest_row]
+    if {abs($aspect - $target_aspect) > 0.1 && $width > $widest_row + 1.0} {
+        miss aspect [format "core aspect %.2f" $aspect]
+    }
+} else {
+    set die_aspect [expr {double([$die dx]) / [$die dy]}]
+    puts [format "outline %s: die aspect %.3f against %.2f" $outline $die_aspect [dict get $outline_settings aspect]]
+    if {abs($die_aspect - [dict get $outline_settings aspect]) > 0.01} {
+        miss aspect [format "die aspect %.3f" $die_aspect]
+    }
 }
 
 # macros: count, orientation, gaps and keep-outs
@@ -110,7 +120,7 @@ foreach inst $macros {
         if {$other eq $inst || [$other_box xMin] < [$box xMax]} {
             continue
         }
-        if {[$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        if {$outline eq "1.0" && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
             set gap [microns [expr {[$other_box xMin] - [$box xMax]}]]
             if {$gap < $minimum_gap} {
                 miss macros [format "%.1f um between %s and %s" $gap $name [$other getName]]
@@ -121,6 +131,29 @@ foreach inst $macros {
         set distance [microns [expr {abs([$box $edge] - $flush)}]]
         if {$distance > 0 && $distance < 14} {
             miss macros [format "%s stands %.2f um off the core edge" $name $distance]
+        }
+    }
+}
+# each gap of the other outlines at least as wide as its tracks need, and
+# free of rows
+if {$outline ne "1.0"} {
+    foreach gap [macro_gaps] {
+        lassign $gap west east x0 y0 x1 y1
+        if {![dict exists $gap_tracks [list $west $east]]} {
+            miss macros "$west and $east are neighbours without a track count"
+            continue
+        }
+        set needed [gap_minimum [dict get $gap_tracks [list $west $east]]]
+        set gap_width [microns [expr {$x1 - $x0}]]
+        puts [format "gap %s-%s: %.1f um, at least %.1f um" $west $east $gap_width $needed]
+        if {$gap_width < $needed} {
+            miss macros [format "%.1f um between %s and %s, under its %.1f um" $gap_width $west $east $needed]
+        }
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                miss macros "row [$row getName] lies in the gap between $west and $east"
+            }
         }
     }
 }

@@ -21,6 +21,7 @@ checks=(
   "clock env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef $openroad scripts/check_clock.tcl"
   "eco_scope env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef SPEF_FAST=$signoff_out/parasitics/ff_n40C_1v95.spef $openroad scripts/eco_scope.tcl"
   "sram_power python3 scripts/sram_power.py $signoff_out"
+  "ir_share python3 scripts/ir_share.py $signoff_out/report.json"
 )
 
 # the stepping is an ECO on the routed block
