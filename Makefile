@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-SIGNOFF = signoff run signoff/drv.toml -D outline=$(FLOW_OUTLINE)
+SIGNOFF = signoff run signoff/drv.toml -D outline=$(FLOW_OUTLINE) -D kept=$(HANDOFF_KEPT)
 
 .PHONY: all ci model-test cases bench coverage early reset-xcheck scan-shift signoff supply-points own-checks integration-figures clean
 
@@ -45,7 +45,7 @@ signoff: handoff-drv
 	$(SIGNOFF) --out build/signoff/drv -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	scripts/own_checks.sh build/signoff/drv drv || status=1; \
 	$(MAKE) handoff-drv_eco || status=1; \
-	signoff run signoff/drv_eco.toml -D outline=$(FLOW_OUTLINE) --out build/signoff/drv_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/drv_eco.toml -D outline=$(FLOW_OUTLINE) -D kept=$(HANDOFF_KEPT) --out build/signoff/drv_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh build/signoff/drv_eco drv_eco || status=1; \
 	exit $$status
 

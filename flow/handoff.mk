@@ -122,15 +122,19 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_package,$(revision
 # the package's small views are kept in the repository, where sign-off's
 # rebuilt check holds them equal to the next build; netlists, GDS and
 # SPEF stay in the build and the manifest
+# the kept views of release 1.0's outline lie in handoff/, those of the
+# other outlines in a folder of their own
+HANDOFF_KEPT := $(if $(filter 1.0,$(FLOW_OUTLINE)),handoff,handoff/outline-$(FLOW_OUTLINE))
+
 handoff-commit: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_PACKAGE)/$(revision)/manifest.txt)
 	for revision in $(HANDOFF_REVISIONS); do \
-	    rm -rf handoff/$$revision && mkdir -p handoff/$$revision && \
-	    cp $(HANDOFF_PACKAGE)/$$revision/manifest.txt handoff/$$revision/ && \
+	    rm -rf $(HANDOFF_KEPT)/$$revision && mkdir -p $(HANDOFF_KEPT)/$$revision && \
+	    cp $(HANDOFF_PACKAGE)/$$revision/manifest.txt $(HANDOFF_KEPT)/$$revision/ && \
 	    for file in $$(awk '$$4 == "yes" { print $$1 }' $(HANDOFF_PACKAGE)/$$revision/manifest.txt); do \
-	        cp $(HANDOFF_PACKAGE)/$$revision/$$file handoff/$$revision/ || exit 1; \
+	        cp $(HANDOFF_PACKAGE)/$$revision/$$file $(HANDOFF_KEPT)/$$revision/ || exit 1; \
 	    done; \
 	done
-	du -sh handoff/*
+	du -sh $(HANDOFF_KEPT)/*
 
 .PHONY: final gds handoff handoff-commit $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 

@@ -22,6 +22,7 @@ checks=(
   "eco_scope env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef SPEF_FAST=$signoff_out/parasitics/ff_n40C_1v95.spef $openroad scripts/eco_scope.tcl"
   "sram_power python3 scripts/sram_power.py $signoff_out"
   "ir_share python3 scripts/ir_share.py $signoff_out/report.json"
+  "grid_current python3 scripts/grid_current.py $signoff_out/ir $layout/6_final.def ${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
 )
 
 # the stepping is an ECO on the routed block

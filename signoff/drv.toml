@@ -3,9 +3,10 @@ design = "design.json"
 patience = 4
 
 # the outline that the flow built (FLOW_OUTLINE), whose feed points
-# signoff/supply-OUTLINE.toml gives
+# signoff/supply-OUTLINE.toml gives, and the folder of its kept hand-off views
 [vars]
 outline = "1.0"
+kept = "handoff"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -71,19 +72,19 @@ reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that 
 
 # the hand-off views kept in the repository, equal to the ones just built
 [[rebuilt]]
-committed = "handoff/drv/*.lef"
+committed = "$kept/drv/*.lef"
 built = "build/package/drv/*.lef"
 
 [[rebuilt]]
-committed = "handoff/drv/*.lib"
+committed = "$kept/drv/*.lib"
 built = "build/package/drv/*.lib"
 
 [[rebuilt]]
-committed = "handoff/drv/*.sdc"
+committed = "$kept/drv/*.sdc"
 built = "build/package/drv/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/drv/manifest.txt"
+committed = "$kept/drv/manifest.txt"
 built = "build/package/drv/manifest.txt"
 
 # scan ports in the functional mode, at the budgets of their chains' clocks

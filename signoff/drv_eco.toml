@@ -3,9 +3,10 @@ design = "design.json"
 patience = 4
 
 # the outline that the flow built (FLOW_OUTLINE), whose feed points
-# signoff/supply-OUTLINE.toml gives
+# signoff/supply-OUTLINE.toml gives, and the folder of its kept hand-off views
 [vars]
 outline = "1.0"
+kept = "handoff"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -79,23 +80,23 @@ reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that 
 
 # the hand-off views kept in the repository, equal to the ones just built
 [[rebuilt]]
-committed = "handoff/drv_eco/*.lef"
+committed = "$kept/drv_eco/*.lef"
 built = "build/package/drv_eco/*.lef"
 
 [[rebuilt]]
-committed = "handoff/drv_eco/*.lib"
+committed = "$kept/drv_eco/*.lib"
 built = "build/package/drv_eco/*.lib"
 
 [[rebuilt]]
-committed = "handoff/drv_eco/*.sdc"
+committed = "$kept/drv_eco/*.sdc"
 built = "build/package/drv_eco/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/drv_eco/manifest.txt"
+committed = "$kept/drv_eco/manifest.txt"
 built = "build/package/drv_eco/manifest.txt"
 
 [[rebuilt]]
-committed = "handoff/drv_eco/drv_eco_changes.csv"
+committed = "$kept/drv_eco/drv_eco_changes.csv"
 built = "build/package/drv_eco/drv_eco_changes.csv"
 
 # scan ports in the functional mode, at the budgets of their chains' clocks
