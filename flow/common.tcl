@@ -32,9 +32,7 @@ if {[info exists ::env(FLOW_OUTLINE)]} {
 set outlines {
     1.0 {}
     4.20 {die_area 4200000 aspect 1.30}
-    4.12 {die_area 4120000 aspect 1.30}
     4.05 {die_area 4050000 aspect 1.30}
-    3.90 {die_area 3900000 aspect 1.35}
 }
 if {![dict exists $outlines $outline]} {
     error "outline $outline is not one of [dict keys $outlines]"

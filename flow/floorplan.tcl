@@ -75,10 +75,9 @@ if {$outline eq "1.0"} {
     # the die from its area and aspect, less the margins below
     set die_width [expr {sqrt([dict get $outline_settings die_area] * [dict get $outline_settings aspect])}]
     set die_height [expr {[dict get $outline_settings die_area] / $die_width}]
-    # both rounded down, so that the die stays within its area
-    set core_width [expr {floor(($die_width - 2 * 15.64) / $site_width) * $site_width}]
+    set core_width [expr {round(($die_width - 2 * 15.64) / $site_width) * $site_width}]
     # the height is a multiple of five rows, half the pitch of the met5 straps
-    set core_height [expr {floor(($die_height - 2 * 16.32) / (5 * $row_height)) * 5 * $row_height}]
+    set core_height [expr {round(($die_height - 2 * 16.32) / (5 * $row_height)) * 5 * $row_height}]
 }
 
 # gap widths

@@ -2,7 +2,8 @@
 FLOW_BUILD ?= build/flow
 export FLOW_BUILD
 # the outline, one of those in flow/common.tcl
-FLOW_OUTLINE ?= 1.0
+FLOW_DEFAULT_OUTLINE := 1.0
+FLOW_OUTLINE ?= $(FLOW_DEFAULT_OUTLINE)
 export FLOW_OUTLINE
 # a seed for global routing, only to measure how far its results spread
 FLOW_GROUTE_SEED ?=

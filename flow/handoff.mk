@@ -122,9 +122,9 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_package,$(revision
 # the package's small views are kept in the repository, where sign-off's
 # rebuilt check holds them equal to the next build; netlists, GDS and
 # SPEF stay in the build and the manifest
-# the kept views of release 1.0's outline lie in handoff/, those of the
+# the kept views of the default outline lie in handoff/, those of the
 # other outlines in a folder of their own
-HANDOFF_KEPT := $(if $(filter 1.0,$(FLOW_OUTLINE)),handoff,handoff/outline-$(FLOW_OUTLINE))
+HANDOFF_KEPT := $(if $(filter $(FLOW_DEFAULT_OUTLINE),$(FLOW_OUTLINE)),handoff,handoff/outline-$(FLOW_OUTLINE))
 
 handoff-commit: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_PACKAGE)/$(revision)/manifest.txt)
 	for revision in $(HANDOFF_REVISIONS); do \

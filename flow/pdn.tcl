@@ -104,50 +104,6 @@ if {$outline ne "1.0"} {
         }
     }
     puts "pdn: $removed straps and vias taken out of the gaps"
-
-    # rail vias
-    # the via stack from a rail to a met4 strap blocks met2 and met3 tracks
-    # at every row, and in the 4.05 mm2 trial all of band 1's overflow stood
-    # in the columns of two straps. A rail draws a few microamperes, so each
-    # rail keeps the stacks at every other strap, alternating from one rail of
-    # a supply to the next, which lies two rows away.
-    set core_bottom [[$block getCoreArea] yMin]
-    set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
-    set removed 0
-    foreach net_name {VDD VSS} {
-        set stacks {}
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                # the stack's vias and its met2 and met3 pads
-                if {[$box isVia]} {
-                    set via [$box getBlockVia]
-                    if {$via eq "NULL"} {
-                        set via [$box getTechVia]
-                    }
-                    if {![regexp {^via[234]_[345]_} [$via getName]]} {
-                        continue
-                    }
-                } elseif {[[$box getTechLayer] getName] ni {met2 met3}} {
-                    continue
-                }
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                dict lappend stacks $x [list $y $box]
-            }
-        }
-        set column 0
-        foreach x [lsort -integer [dict keys $stacks]] {
-            foreach item [dict get $stacks $x] {
-                lassign $item y box
-                if {(($y - $core_bottom) / (2 * $row_pitch) + $column) % 2} {
-                    odb::dbSBox_destroy $box
-                    incr removed
-                }
-            }
-            incr column
-        }
-    }
-    puts "pdn: $removed rail vias left out at alternate straps"
 }
 
 # checks
