@@ -6,8 +6,10 @@ again by a second reading of the plan. Each row below is a fault shown by a
 failing case, the fix that the specification now carries, and the test or
 run that covers it. Bench runs are named by their plusargs, and cases by
 their folder under ``tests/cases``. Rows P1 to P6 are faults found in the
-layout and reports of the second routed pass, and rows H1 to H5 faults
-found in the ninth routed pass and its hand-off.
+layout and reports of the second routed pass, rows H1 to H5 faults found in
+the ninth routed pass and its hand-off, rows A1 to A5 faults found in
+release 1.0's floorplan and grid, and rows J1 to J4 faults found in the plan
+to recover its area.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +321,90 @@ found in the ninth routed pass and its hand-off.
        clock edge that the block assumes at its clock ports, and what at
        the top level would use each margin up.
      - release run; integration notes, section Margins
+   * - A1
+     - The grid spent the gaps' tracks: a met4 strap of each supply every
+       27.14 um took 17 to 18% of the met4 tracks of every gap, and its via
+       stacks lay on met2 and met3 at every row, where no cell drew
+       current.
+     - high
+     - The gaps hold no rows, so no rails or via stacks, and keep one
+       strap of each supply, which joins the bands' grids. The band straps
+       stand 54.28 um apart, sized against the block's share of the drop
+       (0.5% per rail) with the current density checked against the kit's
+       limits (floorplan document, section Power grid).
+     - run: area-recovery trials (measurements); own checks ir_share and
+       grid_current in the release run
+   * - A2
+     - The gaps of a row were equal, while the middle gap of row 1 and both
+       gaps of row 2 carried twice the crossing traffic of the others
+       (widest cuts of 70 to 159 tracks), and the bands were equal while
+       band 1 used 1.04 and the north band 0.75 of their met3 tracks at
+       their busiest columns.
+     - high
+     - Each gap takes the row's spare width in proportion to the signal
+       and clock tracks at its widest cut on release 1.0's routed
+       database, and each band the free height in proportion to its
+       horizontal traffic.
+     - run: area-recovery trials, rounds 1 and 2
+   * - A3
+     - The outline study predated the clock's met3 and met4 guides and the
+       trim stage, so its figures were not the present flow's, and a trial
+       could show no overflow with the clock on met1 and met2.
+     - high
+     - The trials run the present flow's global-route stage with its
+       repair and balance, lift the clock guides as detailed routing does,
+       and count the overflow that the lift adds; clk insertion and clock
+       transition after the balance are part of the test.
+     - run: area-recovery trials (acceptance test)
+   * - A4
+     - The lowest ``VDD`` met5 strap of release 1.0 stopped short of the die
+       edges and lay off the 27.2 um pitch: pdngen leaves out a strap within
+       about 3 um of the core edge and puts a shorter one in its place.
+     - medium
+     - The other outlines make the core's height a multiple of 13.6 um and
+       centre the straps, 6.8 um inside both core edges, and the power-grid
+       stage stops if any met5 strap misses a die edge or the pitch.
+     - power-grid stage of every trial and of the release run
+   * - A5
+     - The single 100 um minimum gap forbade every die under about
+       4.36 mm2 at aspect 1.3, in the flow and in the floorplan check.
+     - medium
+     - Each gap has its own minimum width, the width at which its widest
+       cut fills 70% of the met2 and met4 tracks that global routing may
+       use, and ``scripts/check_floorplan.tcl`` holds each gap to it and
+       finds no row in a gap.
+     - floorplan check on every trial and on the release run's routed
+       database
+   * - J1
+     - A grid sized against the whole 3% could reach 1.5% and pass
+       sign-off while spending the top level's share.
+     - high
+     - The block keeps 0.5% per rail. Sign-off's bar stays at the locked
+       3%, since the command refuses a second value for a limit that the
+       locked file sets, and the own check ``ir_share`` holds 0.5%.
+     - own check ir_share in the release run
+   * - J2
+     - Global routing moves clock nets off met3 and met4 in its overflow
+       rounds, so a trial judged at global route could hide the clock's
+       cost.
+     - high
+     - As A3, and each gap's track count includes the clock tracks of its
+       widest cut.
+     - run: area-recovery trials
+   * - J3
+     - An outline adopted before a full run passed would leave main
+       unbuildable.
+     - high
+     - The outline stayed behind ``FLOW_OUTLINE`` with 1.0 as the default
+       until one clean ``make signoff`` of a commit that made it the
+       default had passed; the feed points of each outline are in
+       ``signoff/supply-OUTLINE.toml``.
+     - release run
+   * - J4
+     - Overflow differs between runs of one floorplan (0 on eight threads,
+       142 on four), so a small difference means nothing.
+     - medium
+     - A control of the release floorplan and two runs with the router's
+       seed set give the range (50 to 160 after the lift), and every trial
+       runs on the pinned eight threads.
+     - run: area-recovery trials (control runs)

@@ -11,15 +11,13 @@ produce them.
 Outline
 -------
 
-The three macro rows fix the core width. Each row is flush with the core at
-both ends and needs gaps of at least 100 um between its macros, so the north
-row of four SRAMs (2,049 um) sets the width at 2,350.6 um. The height follows
-from the target aspect of 1.3. At 45% utilization by the plan's definition
-the same cells would need a core only 1,466 um high even with 50 um gaps,
-and bands that thin did not route (runs: trial global route, macro
-arrangements, floorplan sized by the aspect). The floorplan stage takes the
-larger of the height from the aspect and the height from the utilization
-target.
+The flow builds outline 4.20 unless ``FLOW_OUTLINE`` names another. Its
+die has a set area and aspect, 4,200,000 um2 at 1.30, and the core is that
+die less the margins, rounded to whole sites and to whole multiples of five
+rows. Each macro row is flush with the core at both ends, and its spare
+width is shared among its gaps by the tracks that cross each gap (section
+Gaps). The free height is shared among the bands by their horizontal
+traffic (section Bands).
 
 .. list-table::
    :header-rows: 1
@@ -27,34 +25,34 @@ target.
    * - Quantity
      - Value
    * - synthesized cell area
-     - 206,746 um2 (24,431 cells)
+     - 213,418 um2
    * - macro area
      - 2,601,589 um2 (ten SRAMs)
    * - core
-     - 2,350.6 x 1,808.8 um
+     - 2,305.52 x 1,768.00 um
    * - die
-     - 2,381.9 x 1,841.4 um
+     - 2,336.80 x 1,800.64 um (4,207,736 um2)
    * - aspect ratio
      - 1.30
    * - core outside the macros
-     - 1,650,200 um2
+     - 1,474,570 um2
 
 Utilization is the standard-cell area, taps included and fill and decap
-excluded, over the core outside the macros. With 0.21 mm2 of synthesized
-cells it comes to about a third of the 45% target, a miss that stands in
-the sign-off list of open items with the routed figure. The core starts
-15.64 um from the die edge in x and 16.32 um in y, a multiple of the site
-width and of the row height, so that cell pins stay on the routing tracks.
-The die margin also carries the routes to the macro pins that face the core
-edge.
+excluded, over the core outside the macros. It stays under the 45% target, a
+miss that stands in the sign-off list of open items with the routed figure.
+The core starts 15.64 um from the die edge in x and 16.32 um in y, a
+multiple of the site width and of the row height, so that cell pins stay on
+the routing tracks. The die margin also carries the routes to the macro
+pins that face the core edge.
 
-The die is 4.386 mm2, over the die-area goal of 3,470,000 um2. The widths
-of the macros allow only one way to share them among rows of a core that
-small, the three rows of this floorplan, and at the goal's area even the
-widest core allowed (aspect 1.4) leaves gaps of only 39 um in the north
-row and 58 um in the others. No arrangement of the rows routed there, nor
-on a die of 3.95 mm2, a tenth smaller than the present one (run: outline
-study), so the outline stays sized by the aspect and the minimum gap.
+The die is over the die-area goal of 3,470,000 um2. At the goal's area the
+gaps at their minimum widths do not fit in a row below an aspect of 1.4,
+and dies of 4.04 and 4.10 mm2 overflowed in global route or lost the clock
+tree's figures there (run: area-recovery trials). Release 1.0's outline,
+``FLOW_OUTLINE=1.0``, stays buildable: its width is the widest row with
+gaps of at least 100 um (2,350.6 um), its height comes from the aspect, its
+bands are equal, its gaps hold rows under soft blockages and the grid's
+straps at 27.14 um, and its die is 2,381.9 x 1,841.4 um (4,386,089 um2).
 
 Macro rows
 ----------
@@ -143,12 +141,13 @@ the read pins.
 Bands
 -----
 
-The rows leave four bands of logic. The south band is at least 20 um high
-and the three others share the rest of the height equally. Sized by the
-area of the units that each holds, band 2 was the thinnest although it
-carries the traffic of all five segment memories, and it overflowed in
-global route. Placement blockages cover the gaps between the macros of a
-row, so that the gaps stay free for the wires between the bands.
+The rows leave four bands of logic. The south band is at least 20 um high,
+and the three others share the rest of the height by the met3 tracks that
+each used at its busiest column in release 1.0's global route, where the
+bands were equal: 0.75 in the north band, 1.04 in band 1 and 0.98 in band 2
+(run: area-recovery trials). Sized by the area of the units that each holds,
+band 2 had been the thinnest although it carries the traffic of all five
+segment memories, and it overflowed in global route.
 
 .. list-table::
    :header-rows: 1
@@ -157,34 +156,81 @@ row, so that the gaps stay free for the wires between the bands.
      - Height
      - Units
    * - north
-     - 161.4 um
+     - 114.5 um
      - ``u_stream_in``, ``u_stream_out``, ``u_pass_ctrl``, ``u_regs``,
        ``u_ring_node`` at the west end, ``u_validate``
    * - 1
-     - 169.8 um
+     - 178.0 um
      - ``u_sweep``
    * - 2
-     - 169.8 um
+     - 167.7 um
      - ``u_plane_accum``, ``u_plane_solve``
    * - south
-     - 23.3 um
+     - 22.5 um
      - read ports of row 3, scan ports
+
+Gaps
+----
+
+The gaps between the macros of a row carry every net between two bands.
+They hold no rows, so no cells, rails or via stacks, and only one met4 strap
+of each supply. Each gap takes a share of its row's spare width in
+proportion to the signal and clock tracks at its widest cut, counted on
+release 1.0's routed database by ``scripts/gap_traffic.tcl`` (run:
+area-recovery trials). A gap must be at least as wide as the width at which
+that cut fills 70% of the met2 and met4 tracks that global routing may use
+there, 2.39 tracks per micrometre after the layer adjustments, which was the
+load of release 1.0's busiest gap. ``scripts/check_floorplan.tcl`` holds
+each gap to that width.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Top edge
-     - Gaps
+     - Gap
+     - Tracks at the widest cut
+     - Minimum
+     - Width
    * - 1
-     - 1,663.70 um
-     - 100.5 um
+     - ``u_ram_rdisp`` | ``u_ram_above_int``
+     - 73
+     - 43.6 um
+     - 60.9 um
+   * - 1
+     - ``u_ram_above_int`` | ``u_ram_above_disp``
+     - 159
+     - 95.0 um
+     - 132.6 um
+   * - 1
+     - ``u_ram_above_disp`` | ``u_ram_sweep1``
+     - 74
+     - 44.2 um
+     - 61.7 um
    * - 2
-     - 1,042.70 um
-     - 150.6 um
+     - ``u_ram_sweep0`` | ``u_ram_seg0``
+     - 156
+     - 93.2 um
+     - 132.8 um
+   * - 2
+     - ``u_ram_seg0`` | ``u_ram_seg1``
+     - 144
+     - 86.0 um
+     - 122.5 um
    * - 3
-     - 456.20 um
-     - 150.6 um
+     - ``u_ram_seg2`` | ``u_ram_seg3``
+     - 90
+     - 53.8 um
+     - 152.2 um
+   * - 3
+     - ``u_ram_seg3`` | ``u_ram_seg4``
+     - 61
+     - 36.4 um
+     - 103.1 um
+
+The rows' top edges lie at 1,669.80, 1,041.90 and 455.40 um. Row 3 carries
+the least traffic but has the same spare width as the others, since every
+row spans the core. The gaps' traffic is counted for the macros' places in
+release 1.0, so a rearrangement of the macros needs a new count.
 
 Pins
 ----
@@ -221,11 +267,11 @@ Power grid
 ----------
 
 ``VDD`` and ``VSS`` reach the cells over met1 rails, met4 straps and met5
-straps. The met5 straps cross the whole die at one pitch and offset, so that
-the level above continues them, and they are the block's supply pins. Over
-each SRAM they meet the met4 segments of the macro's ``vccd1`` and ``vssd1``
-rings, which join ``VDD`` and ``VSS``. The met4 straps stop 2 um short of
-each macro.
+straps. The met5 straps cross the whole die at one pitch, so that the level
+above continues them, and they are the block's supply pins. Over each SRAM
+they meet the met4 segments of the macro's ``vccd1`` and ``vssd1`` rings,
+which join ``VDD`` and ``VSS``. The met4 straps stop 2 um short of each
+macro.
 
 .. list-table::
    :header-rows: 1
@@ -234,22 +280,42 @@ each macro.
      - Direction
      - Width
      - Pitch
-     - Offset
+     - Place
    * - met1
      - horizontal, on the rows
      - 0.48 um
      - 2.72 um
-     - rows
+     - rows, none in the gaps
    * - met4
-     - vertical, core only
+     - vertical, in the bands, and one of each supply in each gap
      - 1.6 um
-     - 27.14 um
-     - 13.57 um
+     - 54.28 um
+     - 13.57 um from the core's west edge
    * - met5
      - horizontal, die edge to die edge
      - 1.6 um
      - 27.2 um
-     - 13.6 um
+     - 6.8 um inside both core edges
+
+The block keeps its static drop within 0.5% of the supply on each rail, its
+share of the specification's 3%, and the top level the rest. Almost all of
+the drop lies along the met5 straps, which are fed only at the die edges. A
+rail between two met4 straps carries a few microamperes, so its drop is a
+few microvolts at either strap pitch, and the band straps stand 54.28 um
+apart, twice release 1.0's pitch, which halves the via stacks that block
+met2 and met3 in the bands. The gaps' straps fed no cell, while they took
+17 to 18% of the gaps' met4 tracks. One strap of each supply stays in each
+gap, the one nearest its middle, since without them the connectivity check
+found each band's grid joined to the pins only through the level above.
+``scripts/grid_current.py`` holds the current density of every supply wire
+and via to the kit's DC limits (integration notes, section Power).
+
+The core's height is a multiple of 13.6 um, half the met5 pitch, so that
+the straps stand 6.8 um inside both core edges. pdngen leaves out a strap
+within about 3 um of a core edge and puts a shorter one in its place, which
+in release 1.0 left a ``VDD`` strap off the pitch that did not reach the die
+edges. The power-grid stage stops if any met5 strap misses a die edge or
+the pitch.
 
 Signals use met1 to met4 only.
 
@@ -472,14 +538,19 @@ of at least 100 um, equal bands and row 3 mirrored. Placed at a density of
 to met4, it left 302 overflows in single routing cells along the upper edges
 of the rows (run: floorplan sized by the aspect).
 
-Smaller outlines were judged the same way, from the clock-tree database
-with the global-route stage's layers, adjustments and rerouting rounds and
-without its repair, by ``scripts/groute_trial.tcl`` (``openroad -exit
-scripts/groute_trial.tcl`` after ``make cts``). It prints the router's
-overflow by layer, the wire length, the setup slack on global-route
-parasitics and the outline, and writes ``build/flow/congestion_trial.rpt``
-for ``scripts/congestion_map.py``. The present rows did best among the
-arrangements tried (run: outline study).
+Smaller outlines were first judged from the clock-tree database with the
+global-route stage's layers, adjustments and rerouting rounds and without
+its repair. The present rows did best among the arrangements tried (run:
+outline study). The table below gives those figures.
+
+The area-recovery trials then ran the whole global-route stage of the
+present flow: ``make groute-trial FLOW_BUILD=build/trials/NAME
+FLOW_OUTLINE=NAME`` builds the outline through that stage and runs
+``scripts/groute_trial.tcl``, ``scripts/check_clock.tcl`` and
+``scripts/guide_overflow.py`` on its database. It prints the stage's
+overflow, setup and hold after the repair with the failing endpoints, clk
+insertion, skew and clock transition after the balance, and the overflow
+that lifting the clock guides adds (run: area-recovery trials).
 
 .. list-table::
    :header-rows: 1

@@ -274,3 +274,15 @@ antenna steps of any trial, and B with its gaps under placement blockages
 0.50, just over the placement density, so the floorplan left the gaps open).
 The router's congestion report stopped at 20,000 regions for A and B at
 the goal, so their pictures show part of the overflow only.
+
+Later trials
+------------
+
+After release 1.0 the study went on with the levers that it had left alone
+(run: area-recovery trials): the gaps free of rows and of all but one strap
+pair, each gap sized by the tracks that cross it, the bands by their
+horizontal traffic and the band straps at twice the pitch, judged through
+the whole global-route stage with the clock guides lifted. Arrangement A at
+aspect 1.30 then routed globally without overflow at 4.21 mm2, with setup
+and clock figures better than the release floorplan's under the same
+script, and overflowed at 4.04 and 4.10 mm2.

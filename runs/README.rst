@@ -515,6 +515,66 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 301,029
      - release run
 
+   * - release floorplan under the trial script, and two router seeds
+     - global route
+     - +0.106 to +0.365
+     - 0
+     - 0.001 to 0.034
+     - 0 to 57, 50 to 160 with the clock guides
+     - -
+     - 323,383 to 324,151
+     - area-recovery trials
+
+   * - round 1: gaps by traffic, 4.04 mm2
+     - global route
+     - 0.607
+     - 0
+     - -0.080
+     - 106
+     - -
+     - 318,340
+     - area-recovery trials
+
+   * - round 2: bands by traffic, band straps at 54.28 um, 4.04 mm2
+     - global route
+     - 0.436
+     - 0
+     - 0.030
+     - 80
+     - -
+     - 315,469
+     - area-recovery trials
+
+   * - round 2, 4.21 mm2
+     - global route
+     - 0.395
+     - 0
+     - 0.031
+     - 0, 156 with the clock guides
+     - -
+     - 315,257
+     - area-recovery trials
+
+   * - round 3: alternate rail vias, 4.18 mm2
+     - global route
+     - 0.357
+     - 0
+     - -0.024
+     - 0, 195 with the clock guides
+     - -
+     - 316,097
+     - area-recovery trials
+
+   * - round 3, 4.10 mm2
+     - global route
+     - -0.446
+     - -0.89
+     - 0.041
+     - 60
+     - -
+     - 317,441
+     - area-recovery trials
+
 Records
 -------
 
@@ -544,3 +604,4 @@ Records
    2026-12-22-eighth-routed-pass
    2026-12-23-ninth-routed-pass
    2026-12-23-release-run
+   2026-12-23-area-recovery-trials
