@@ -1,4 +1,5 @@
 import math
+import os
 import sys
 import tomllib
 
@@ -49,15 +50,23 @@ def read_instances(path):
     return instances
 
 
-# included files add up, and a master given two values is an error, as sign-off reads them
-def read_macro_power(path, added):
+# included files add up, and a master given two values is an error, as sign-off reads them.
+# An included path may name an entry of the configuration's [vars], which
+# the flow's setting of the same name overrides (FLOW_OUTLINE for outline),
+# as the Makefile passes it to sign-off with -D.
+def read_macro_power(path, added, variables=None):
     try:
         config = tomllib.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
+    if variables is None:
+        variables = {name: os.environ.get(f"FLOW_{name.upper()}", str(value))
+                     for name, value in config.get("vars", {}).items()}
     included = config.get("include", [])
     for other in [included] if isinstance(included, str) else included:
-        read_macro_power(other, added)
+        for name, value in variables.items():
+            other = other.replace(f"${name}", value)
+        read_macro_power(other, added, variables)
     for master, milliwatts in config.get("power", {}).get("macro_mw", {}).items():
         if isinstance(milliwatts, bool) or not isinstance(milliwatts, (int, float)) or not math.isfinite(milliwatts):
             fail(f"{path}: power.macro_mw.{master} is not a number")
