@@ -327,13 +327,14 @@ to recover its area.
        stacks lay on met2 and met3 at every row, where no cell drew
        current.
      - high
-     - The gaps hold no rows, so no rails or via stacks, and keep one
-       strap of each supply, which joins the bands' grids. The band straps
-       stand 54.28 um apart, sized against the block's share of the drop
-       (0.5% per rail) with the current density checked against the kit's
-       limits (floorplan document, section Power grid).
+     - On the smaller outlines the gaps hold no rows, so no rails or via
+       stacks, and keep one strap of each supply, which joins the bands'
+       grids. The band straps stand 54.28 um apart, sized against the
+       block's share of the drop (0.5% per rail) with the current density
+       checked against the kit's limits (floorplan document, section Power
+       grid). Release 1.0's grid is unchanged.
      - run: area-recovery trials (measurements); own checks ir_share and
-       grid_current in the release run
+       grid_current in the outline 4.20 full run
    * - A2
      - The gaps of a row were equal, while the middle gap of row 1 and both
        gaps of row 2 carried twice the crossing traffic of the others
@@ -341,10 +342,10 @@ to recover its area.
        band 1 used 1.04 and the north band 0.75 of their met3 tracks at
        their busiest columns.
      - high
-     - Each gap takes the row's spare width in proportion to the signal
-       and clock tracks at its widest cut on release 1.0's routed
-       database, and each band the free height in proportion to its
-       horizontal traffic.
+     - On the smaller outlines each gap takes the row's spare width in
+       proportion to the signal and clock tracks at its widest cut on
+       release 1.0's routed database, and each band the free height in
+       proportion to its horizontal traffic.
      - run: area-recovery trials, rounds 1 and 2
    * - A3
      - The outline study predated the clock's met3 and met4 guides and the
@@ -361,10 +362,12 @@ to recover its area.
        edges and lay off the 27.2 um pitch: pdngen leaves out a strap within
        about 3 um of the core edge and puts a shorter one in its place.
      - medium
-     - The other outlines make the core's height a multiple of 13.6 um and
-       centre the straps, 6.8 um inside both core edges, and the power-grid
-       stage stops if any met5 strap misses a die edge or the pitch.
-     - power-grid stage of every trial and of the release run
+     - The smaller outlines make the core's height a multiple of 13.6 um
+       and put the straps 6.8 um inside both core edges, and their
+       power-grid stage stops if any met5 strap misses a die edge or the
+       pitch. Release 1.0's layout keeps the short strap, which the
+       integration notes tell the top level not to use.
+     - power-grid stage of every trial and of the outline 4.20 full run
    * - A5
      - The single 100 um minimum gap forbade every die under about
        4.36 mm2 at aspect 1.3, in the flow and in the floorplan check.
@@ -373,8 +376,8 @@ to recover its area.
        cut fills 70% of the met2 and met4 tracks that global routing may
        use, and ``scripts/check_floorplan.tcl`` holds each gap to it and
        finds no row in a gap.
-     - floorplan check on every trial and on the release run's routed
-       database
+     - floorplan check on every trial and on the outline 4.20 full run's
+       routed database
    * - J1
      - A grid sized against the whole 3% could reach 1.5% and pass
        sign-off while spending the top level's share.
@@ -382,7 +385,8 @@ to recover its area.
      - The block keeps 0.5% per rail. Sign-off's bar stays at the locked
        3%, since the command refuses a second value for a limit that the
        locked file sets, and the own check ``ir_share`` holds 0.5%.
-     - own check ir_share in the release run
+     - own check ir_share in the outline 4.20 full run and on release
+       1.0's sign-off outputs
    * - J2
      - Global routing moves clock nets off met3 and met4 in its overflow
        rounds, so a trial judged at global route could hide the clock's
@@ -395,11 +399,11 @@ to recover its area.
      - An outline adopted before a full run passed would leave main
        unbuildable.
      - high
-     - The outline stayed behind ``FLOW_OUTLINE`` with 1.0 as the default
-       until one clean ``make signoff`` of a commit that made it the
-       default had passed; the feed points of each outline are in
-       ``signoff/supply-OUTLINE.toml``.
-     - release run
+     - The outline stays behind ``FLOW_OUTLINE`` with 1.0 as the default.
+       One clean ``make signoff`` of a commit that made outline 4.20 the
+       default missed the clock insertion cap, so main kept 1.0. The feed
+       points of each outline are in ``signoff/supply-OUTLINE.toml``.
+     - run: outline 4.20 full run
    * - J4
      - Overflow differs between runs of one floorplan (0 on eight threads,
        142 on four), so a small difference means nothing.

@@ -11,13 +11,15 @@ produce them.
 Outline
 -------
 
-The flow builds outline 4.20 unless ``FLOW_OUTLINE`` names another. Its
-die has a set area and aspect, 4,200,000 um2 at 1.30, and the core is that
-die less the margins, rounded to whole sites and to whole multiples of five
-rows. Each macro row is flush with the core at both ends, and its spare
-width is shared among its gaps by the tracks that cross each gap (section
-Gaps). The free height is shared among the bands by their horizontal
-traffic (section Bands).
+The three macro rows fix the core width. Each row is flush with the core at
+both ends and needs gaps of at least 100 um between its macros, so the north
+row of four SRAMs (2,049 um) sets the width at 2,350.6 um. The height follows
+from the target aspect of 1.3. At 45% utilization by the plan's definition
+the same cells would need a core only 1,466 um high even with 50 um gaps,
+and bands that thin did not route (runs: trial global route, macro
+arrangements, floorplan sized by the aspect). The floorplan stage takes the
+larger of the height from the aspect and the height from the utilization
+target.
 
 .. list-table::
    :header-rows: 1
@@ -25,34 +27,47 @@ traffic (section Bands).
    * - Quantity
      - Value
    * - synthesized cell area
-     - 213,418 um2
+     - 206,746 um2 (24,431 cells)
    * - macro area
      - 2,601,589 um2 (ten SRAMs)
    * - core
-     - 2,305.52 x 1,768.00 um
+     - 2,350.6 x 1,808.8 um
    * - die
-     - 2,336.80 x 1,800.64 um (4,207,736 um2)
+     - 2,381.9 x 1,841.4 um
    * - aspect ratio
      - 1.30
    * - core outside the macros
-     - 1,474,570 um2
+     - 1,650,200 um2
 
 Utilization is the standard-cell area, taps included and fill and decap
-excluded, over the core outside the macros. It stays under the 45% target, a
-miss that stands in the sign-off list of open items with the routed figure.
-The core starts 15.64 um from the die edge in x and 16.32 um in y, a
-multiple of the site width and of the row height, so that cell pins stay on
-the routing tracks. The die margin also carries the routes to the macro
-pins that face the core edge.
+excluded, over the core outside the macros. With 0.21 mm2 of synthesized
+cells it comes to about a third of the 45% target, a miss that stands in
+the sign-off list of open items with the routed figure. The core starts
+15.64 um from the die edge in x and 16.32 um in y, a multiple of the site
+width and of the row height, so that cell pins stay on the routing tracks.
+The die margin also carries the routes to the macro pins that face the core
+edge.
 
-The die is over the die-area goal of 3,470,000 um2. At the goal's area the
-gaps at their minimum widths do not fit in a row below an aspect of 1.4,
-and dies of 4.04 and 4.10 mm2 overflowed in global route or lost the clock
-tree's figures there (run: area-recovery trials). Release 1.0's outline,
-``FLOW_OUTLINE=1.0``, stays buildable: its width is the widest row with
-gaps of at least 100 um (2,350.6 um), its height comes from the aspect, its
-bands are equal, its gaps hold rows under soft blockages and the grid's
-straps at 27.14 um, and its die is 2,381.9 x 1,841.4 um (4,386,089 um2).
+The die is 4.386 mm2, over the die-area goal of 3,470,000 um2. The widths
+of the macros allow only one way to share them among rows of a core that
+small, the three rows of this floorplan, and at the goal's area even the
+widest core allowed (aspect 1.4) leaves gaps of only 39 um in the north
+row and 58 um in the others. No arrangement of the rows routed there, nor
+on a die of 3.95 mm2 (run: outline study).
+
+Smaller outlines
+~~~~~~~~~~~~~~~~
+
+``FLOW_OUTLINE`` names another outline of ``flow/common.tcl``: 4.20 or
+4.05, a die of that many square millimetres at an aspect of 1.30. Their
+core is the die less the margins, rounded to whole sites and to whole
+multiples of five rows. Their gaps and bands are sized by traffic and their
+grid is planned for the bands, as the sections below describe, and the
+floorplan check holds each gap to its own minimum width. Outline 4.20
+(2,336.8 x 1,800.6 um, 4,207,736 um2) routed clean in a full run, whose
+sign-off passed every check of timing, layout, DRC and LVS, but its clock
+insertion reached 3.174 ns against 3.0 ns, so the flow's default stays release 1.0's outline
+(runs: area-recovery trials, outline 4.20 full run).
 
 Macro rows
 ----------
@@ -141,13 +156,12 @@ the read pins.
 Bands
 -----
 
-The rows leave four bands of logic. The south band is at least 20 um high,
-and the three others share the rest of the height by the met3 tracks that
-each used at its busiest column in release 1.0's global route, where the
-bands were equal: 0.75 in the north band, 1.04 in band 1 and 0.98 in band 2
-(run: area-recovery trials). Sized by the area of the units that each holds,
-band 2 had been the thinnest although it carries the traffic of all five
-segment memories, and it overflowed in global route.
+The rows leave four bands of logic. The south band is at least 20 um high
+and the three others share the rest of the height equally. Sized by the
+area of the units that each holds, band 2 was the thinnest although it
+carries the traffic of all five segment memories, and it overflowed in
+global route. Placement blockages cover the gaps between the macros of a
+row, so that the gaps stay free for the wires between the bands.
 
 .. list-table::
    :header-rows: 1
@@ -156,32 +170,56 @@ segment memories, and it overflowed in global route.
      - Height
      - Units
    * - north
-     - 114.5 um
+     - 161.4 um
      - ``u_stream_in``, ``u_stream_out``, ``u_pass_ctrl``, ``u_regs``,
        ``u_ring_node`` at the west end, ``u_validate``
    * - 1
-     - 178.0 um
+     - 169.8 um
      - ``u_sweep``
    * - 2
-     - 167.7 um
+     - 169.8 um
      - ``u_plane_accum``, ``u_plane_solve``
    * - south
-     - 22.5 um
+     - 23.3 um
      - read ports of row 3, scan ports
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Top edge
+     - Gaps
+   * - 1
+     - 1,663.70 um
+     - 100.5 um
+   * - 2
+     - 1,042.70 um
+     - 150.6 um
+   * - 3
+     - 456.20 um
+     - 150.6 um
+
+The smaller outlines share the free height by the met3 tracks that each
+band used at its busiest column in release 1.0's global route, where the
+bands were equal: 0.75 in the north band, 1.04 in band 1 and 0.98 in band 2
+(run: area-recovery trials). On outline 4.20 that gives 114.5, 178.0 and
+167.7 um, with 22.5 um in the south band.
 
 Gaps
 ----
 
 The gaps between the macros of a row carry every net between two bands.
-They hold no rows, so no cells, rails or via stacks, and only one met4 strap
-of each supply. Each gap takes a share of its row's spare width in
-proportion to the signal and clock tracks at its widest cut, counted on
-release 1.0's routed database by ``scripts/gap_traffic.tcl`` (run:
-area-recovery trials). A gap must be at least as wide as the width at which
-that cut fills 70% of the met2 and met4 tracks that global routing may use
-there, 2.39 tracks per micrometre after the layer adjustments, which was the
-load of release 1.0's busiest gap. ``scripts/check_floorplan.tcl`` holds
-each gap to that width.
+Release 1.0's gaps hold rows under soft blockages and the grid's straps.
+The smaller outlines keep no rows in the gaps, so no cells, rails or via
+stacks, and only one met4 strap of each supply. Each of their gaps takes a
+share of its row's spare width in proportion to the signal and clock
+tracks at its widest cut, counted on release 1.0's routed database by
+``scripts/gap_traffic.tcl`` (run: area-recovery trials). A gap must be at
+least as wide as the width at which that cut fills 70% of the met2 and met4
+tracks that global routing may use there, 2.39 tracks per micrometre after
+the layer adjustments, which was the load of release 1.0's busiest gap.
+``scripts/check_floorplan.tcl`` holds each gap of those outlines to that
+width and release 1.0's to 100 um.
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +228,12 @@ each gap to that width.
      - Gap
      - Tracks at the widest cut
      - Minimum
-     - Width
+     - Width on outline 4.20
    * - 1
      - ``u_ram_rdisp`` | ``u_ram_above_int``
      - 73
      - 43.6 um
-     - 60.9 um
+     - 60.8 um
    * - 1
      - ``u_ram_above_int`` | ``u_ram_above_disp``
      - 159
@@ -205,32 +243,33 @@ each gap to that width.
      - ``u_ram_above_disp`` | ``u_ram_sweep1``
      - 74
      - 44.2 um
-     - 61.7 um
+     - 63.1 um
    * - 2
      - ``u_ram_sweep0`` | ``u_ram_seg0``
      - 156
      - 93.2 um
-     - 132.8 um
+     - 132.9 um
    * - 2
      - ``u_ram_seg0`` | ``u_ram_seg1``
      - 144
      - 86.0 um
-     - 122.5 um
+     - 123.3 um
    * - 3
      - ``u_ram_seg2`` | ``u_ram_seg3``
      - 90
      - 53.8 um
-     - 152.2 um
+     - 152.3 um
    * - 3
      - ``u_ram_seg3`` | ``u_ram_seg4``
      - 61
      - 36.4 um
-     - 103.1 um
+     - 104.0 um
 
-The rows' top edges lie at 1,669.80, 1,041.90 and 455.40 um. Row 3 carries
-the least traffic but has the same spare width as the others, since every
-row spans the core. The gaps' traffic is counted for the macros' places in
-release 1.0, so a rearrangement of the macros needs a new count.
+The widths are those that the floorplan check measured on the placed
+database. Row 3 carries the least traffic but has the same spare width as
+the others, since every row spans the core. The traffic is counted for the
+macros' places in release 1.0, so a rearrangement of the macros needs a new
+count.
 
 Pins
 ----
@@ -267,11 +306,11 @@ Power grid
 ----------
 
 ``VDD`` and ``VSS`` reach the cells over met1 rails, met4 straps and met5
-straps. The met5 straps cross the whole die at one pitch, so that the level
-above continues them, and they are the block's supply pins. Over each SRAM
-they meet the met4 segments of the macro's ``vccd1`` and ``vssd1`` rings,
-which join ``VDD`` and ``VSS``. The met4 straps stop 2 um short of each
-macro.
+straps. The met5 straps cross the whole die at one pitch and offset, so that
+the level above continues them, and they are the block's supply pins. Over
+each SRAM they meet the met4 segments of the macro's ``vccd1`` and ``vssd1``
+rings, which join ``VDD`` and ``VSS``. The met4 straps stop 2 um short of
+each macro.
 
 .. list-table::
    :header-rows: 1
@@ -280,41 +319,44 @@ macro.
      - Direction
      - Width
      - Pitch
-     - Place
+     - Offset
    * - met1
      - horizontal, on the rows
      - 0.48 um
      - 2.72 um
-     - rows, none in the gaps
+     - rows
    * - met4
-     - vertical, in the bands, and one of each supply in each gap
+     - vertical, core only
      - 1.6 um
-     - 54.28 um
-     - 13.57 um from the core's west edge
+     - 27.14 um
+     - 13.57 um
    * - met5
      - horizontal, die edge to die edge
      - 1.6 um
      - 27.2 um
-     - 6.8 um inside both core edges
+     - 13.6 um
 
 The block keeps its static drop within 0.5% of the supply on each rail, its
-share of the specification's 3%, and the top level the rest. Almost all of
-the drop lies along the met5 straps, which are fed only at the die edges. A
-rail between two met4 straps carries a few microamperes, so its drop is a
-few microvolts at either strap pitch, and the band straps stand 54.28 um
-apart, twice release 1.0's pitch, which halves the via stacks that block
-met2 and met3 in the bands. The gaps' straps fed no cell, while they took
-17 to 18% of the gaps' met4 tracks. One strap of each supply stays in each
-gap, the one nearest its middle, since without them the connectivity check
-found each band's grid joined to the pins only through the level above.
-``scripts/grid_current.py`` holds the current density of every supply wire
-and via to the kit's DC limits (integration notes, section Power).
+share of the specification's 3%, and the top level the rest; release 1.0
+uses 0.23% (integration notes, section Power). Almost all of the drop lies
+along the met5 straps, which are fed only at the die edges. A rail between
+two met4 straps carries a few microamperes, so its drop is a few microvolts
+at either pitch below. ``scripts/grid_current.py`` holds the current
+density of every supply wire and via to the kit's DC limits.
 
-The core's height is a multiple of 13.6 um, half the met5 pitch, so that
-the straps stand 6.8 um inside both core edges. pdngen leaves out a strap
-within about 3 um of a core edge and puts a shorter one in its place, which
-in release 1.0 left a ``VDD`` strap off the pitch that did not reach the die
-edges. The power-grid stage stops if any met5 strap misses a die edge or
+In release 1.0 the straps run through the gaps, where they take 17 to 18%
+of the met4 tracks and their via stacks lie on met2 and met3 at every row,
+while no cell there draws current. The smaller outlines plan the grid for
+the bands instead. Their band straps stand 54.28 um apart, twice the pitch
+above, which halves the via stacks that block met2 and met3 in the bands.
+Their gaps keep one strap of each supply, the one nearest the middle, since
+without them the connectivity check found each band's grid joined to the
+pins only through the level above. Their core's height is a multiple of
+13.6 um, half the met5 pitch, so that the met5 straps stand 6.8 um inside
+both core edges. pdngen leaves out a strap within about 3 um of a core edge
+and puts a shorter one in its place, which in release 1.0 left a ``VDD``
+strap off the pitch that does not reach the die edges; on the smaller
+outlines the power-grid stage stops if any met5 strap misses a die edge or
 the pitch.
 
 Signals use met1 to met4 only.

@@ -286,6 +286,13 @@ of insertion against round 2's 4.21 mm2 without any overflow, which is more
 than the control's seeds moved it (0.09 ns). The flow went back to round 2's
 code (commit ff22453), and outline 4.20 of round 2 went on to one full run.
 
+That run, the fourth round, routed clean, but its clock insertion reached
+3.174 ns against 3.0 ns after the trim stage's repeaters (run: outline 4.20
+full run). With three rounds of fixes and a failed full run behind it and
+no outline of at most 4.2 mm2 passing, the area recovery stopped there: the
+flow's default stays release 1.0's outline and grid, and outlines 4.20 and
+4.05 remain behind ``FLOW_OUTLINE``.
+
 Stage times (s) on eight threads:
 
 .. list-table::

@@ -575,6 +575,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 317,441
      - area-recovery trials
 
+   * - outline 4.20 full run, base, from a clean checkout
+     - sign-off (failed: clk insertion 3.174 ns, rebuilt)
+     - 0.565
+     - 0
+     - 0.058
+     - 0
+     - clean
+     - 299,984
+     - outline 4.20 full run
+
 Records
 -------
 
@@ -605,3 +615,4 @@ Records
    2026-12-23-ninth-routed-pass
    2026-12-23-release-run
    2026-12-23-area-recovery-trials
+   2026-12-23-outline-4.20-full-run
