@@ -354,11 +354,15 @@ three pieces inside the core (x from 15.64 to 722.08 um, 829.04 to
 must not be relied on as a connection point.
 
 The specification limits the static IR drop to 3% of the supply on each
-rail. The block used 0.230% (4.14 mV) on ``VDD`` and 0.229% (4.12 mV) on
-``VSS`` at the typical corner with the activity of the workload run, fed at
-both ends of every strap that crosses the die. The top level's drop
-between its supply pads and the block's edges must stay within the rest
-of the limit, 2.77% of the supply on each rail. Power at the typical
+rail, shared between the levels, since their drops add. The block keeps
+0.5% of the supply on each rail, and the top level's drop between its
+supply pads and the block's edges must stay within the other 2.5%. The
+block used 0.230% (4.14 mV) on ``VDD`` and 0.229% (4.12 mV) on ``VSS`` at
+the typical corner with the activity of the workload run, fed at both ends
+of every strap that crosses the die. The grid's largest current densities
+are 17.9% of the kit's DC limit on a met4 strap and 68.1% through a via
+from met4 to met5 at an SRAM ring (``scripts/grid_current.py`` on the
+release run's drop analysis). Power at the typical
 corner is 66.9 mW, of which the SRAMs take 41.8 mW.
 
 SRAM estimates

@@ -182,20 +182,25 @@ Open items
      - Best figure
      - Limit and cause
    * - die area
-     - 4,386,000 um2 routed, against at most 3,470,000 um2; 3,945,000 um2
-       with 1,171 of global-route overflow is the smallest outline tried
-       (run: outline study)
+     - 4,386,089 um2 routed, against at most 3,470,000 um2; 4,207,736 um2
+       routed clean with clk insertion at 3.174 ns against 3.0 ns is the
+       smallest outline that went through a full run (run: outline 4.20
+       full run)
      - The ten SRAMs (seven 512x32 of 683.1 x 416.5 um and three 1024x8
        of 455.3 x 446.5 um, 2.60 mm2 in all) obstruct met1 to met4, which
        are the only signal layers, and fill three quarters of the goal's
-       die. Every net between two macro rows passes through the gaps
-       between macros, and at the required aspect a row of three 512x32
-       macros covers the die's centre line in any arrangement. Four
-       arrangements overflowed in global route from the goal up to
-       3.95 mm2.
+       die, so every net between two macro rows passes through the gaps
+       between macros. Four arrangements overflowed in global route from
+       the goal up to 3.95 mm2 (run: outline study). With the gaps and
+       bands sized by their traffic and the grid planned for the bands,
+       4.21 mm2 routed, but on its routed wires the clock tree needed
+       repeaters that took its latest branch, from the sweep engine's gate
+       in band 1 to the plane registers in band 2, over the cap; 4.04 and
+       4.10 mm2 overflowed or lost the clock or setup in global route (run:
+       area-recovery trials).
    * - utilization by the plan's definition
-     - 19.9% routed, against 45%
-     - the same outline
+     - 19.9% routed, against 45%; 21.6% on the 4.21 mm2 outline
+     - the same outlines
    * - three surviving mutants
      - 47 of the 50 drawn mutants caught (30 of 30, and 17 of 20 in
        control logic)
@@ -218,10 +223,12 @@ Open items
 What would be tried next
 ------------------------
 
-- Die area and utilization: the outline study's best arrangement (rows at
-  3.945 mm2, aspect 1.30) again, with the clock guides on met3 and met4,
-  and with the traffic of the narrower channels counted anew, since its
-  overflow sat in one vertical bundle at the die's centre. Below that,
+- Die area and utilization: outline 4.20 again, with the trim stage
+  sizing the driver of a repeated branch that has no delay cell to give
+  back, or with a copy of the sweep engine's clock gate in band 2 for its
+  plane registers there, and the kept hand-off views of the outline
+  committed before its sign-off, since a first build of an outline has
+  none for the rebuilt check (run: outline 4.20 full run). Below 4.1 mm2,
   only an aspect other than the specification's or SRAMs of another shape
   would help, and both need the customer's consent.
 - Clock transition margin: a band buffer of fewer taps for a gate's taps
