@@ -4,9 +4,12 @@ Outline 4.20 full run
 Round 2's outline 4.20 (2,336.8 x 1,800.6 um, 4,207,736 um2, aspect 1.298)
 passed the global-route test of the area-recovery trials. One clean
 ``make signoff SIGNOFF_ARGS=--record`` then built it from an empty build
-folder on eight threads, from commit d790a45, which made outline 4.20 the
-flow's default on a branch of its own. It started at 19:36 and ended with
-both revisions signed and checked. The base routed clean and passed
+folder on eight threads. It ran on a branch of its own, commit ff22453 with
+outline 4.20 made the default of the flow and of both sign-off
+configurations and release 1.0's kept views moved aside, so that the run
+stood for a release of the new outline; ``make signoff FLOW_OUTLINE=4.20``
+on main builds the same layout. It started at 19:36 and ran both
+revisions to their sign-off and own checks. The base routed clean and passed
 sign-off's timing, layout, DRC and LVS checks, but its clock insertion
 missed the cap, so the outline did not become the default and main keeps
 release 1.0's. The run counts as the fourth round of the area recovery.
@@ -39,7 +42,15 @@ Three things failed on the base:
   read the configuration's included paths without the outline. It now
   substitutes the configuration's variables as sign-off does.
 
-STEPPING_VERDICT
+The stepping ECO on that base stayed within its limits and its sign-off
+failed on the rebuilt check alone, for the same reason; its own checks
+failed on the same two items (the frozen clock tree at 3.166 ns on the
+stepping's extraction, and ``sram_power``)::
+
+    SIGNOFF FAIL drv_eco (not signed off): 30 passed; failed: rebuilt; not applicable: levels, faults, record
+    eco_changes: 191 added, 397 resized, 245 moved, 833 of 32380 base instances, 2.57% (at most 4%)
+    hold_share: 74 hold-fix cells, 740.7 of 305813.3 um2 of standard cells, 0.24% (must be under 8%)
+    supply_macros: 40703 supply segments on 2 nets, 5 vias and 10 SRAMs compared, 0 differences
 
 Cause of the clock miss
 -----------------------
@@ -105,7 +116,31 @@ Figures
      - 276 nets over 0.75 ns, 0.90%
      - 214 nets over 0.75 ns, 1 hold endpoint, 0.66%
 
-STEPPING_FIGURES
+.. list-table:: The stepping on each base
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release run)
+     - Outline 4.20
+   * - setup WNS, func, ss_100C_1v60
+     - +0.747 ns
+     - +0.897 ns
+   * - hold WNS with 60 ps, ff_n40C_1v95
+     - +0.024 ns
+     - +0.048 ns
+   * - nets over 0.75 ns
+     - 0
+     - 0 (worst 0.699 ns on the ECO's extraction)
+   * - instances added, resized, moved
+     - 216, 485, 289 (3.04%)
+     - 191, 397, 245 (2.57%)
+   * - hold-fix cells, share of cell area
+     - 0.26%
+     - 0.24%
+   * - clk insertion on the stepping's extraction
+     - 2.938 ns
+     - 3.166 ns
+
 
 The drop rose from 0.23% to 0.31% with the straps out of the gaps and the
 band straps at twice the pitch, within the block's 0.5%. Its worst point on
@@ -119,7 +154,7 @@ current.
 
 Stage times (s): synth 26.5, floorplan 2.7, pdn 3.9, tap 1.7, scan 3.5,
 place 155.3, stitch 27.9, cts 47.2, groute 146.1, droute 957.7, route 315.2,
-trim 364.2, close 377.2. STAGE_TIMES_REST The CI run of the candidate shared the
+trim 364.2, close 377.2. The stepping ECO took 2,124 s, and the run ended at 21:23, 1 h 47 min after it began. The CI run of the candidate shared the
 machine during placement.
 
 What would be tried next

@@ -35,7 +35,16 @@ area-recovery trials). Its best outline, 4,207,736 um2, routed clean in one
 full run, but its clock insertion reached 3.174 ns against 3.0 ns (run:
 outline 4.20 full run). After four rounds the recovery stopped, so the flow
 still builds release 1.0's outline; `FLOW_OUTLINE=4.20` or `4.05` builds
-the smaller ones.
+the smaller ones. The recovery changed release 1.0's flow only in settings
+that its outline does not read; its control run repeated the release run's
+global-route stage exactly. Sign-off and the own checks were then run again
+on the release run's build with the present configurations and scripts,
+without rebuilding the layout: `SIGNOFF OPEN drv (not signed off): 30
+passed; open: goals; not applicable: frozen, levels, faults` and `SIGNOFF
+PASS drv_eco: 32 passed; not applicable: levels, faults`, with every own
+check passing on both, the new `ir_share` and `grid_current` among them,
+apart from the base's pending utilization. No full `make signoff` of the
+present commit was run.
 
 ## Targets and results
 
