@@ -52,7 +52,7 @@ Figures from sign-off are on extracted parasitics; the flow's are on its
 own estimates. Timing through the SRAMs rests on their typical-only views,
 and power and IR drop on the SRAMs' Liberty power: those are estimates.
 Every figure is from the release run (flow of commit 00b6a23), apart from
-the die areas of the outline study.
+the die areas of the outline study and the outline 4.20 full run.
 
 | Target | Specification | Measured |
 |---|---|---|
