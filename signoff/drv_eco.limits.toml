@@ -7,7 +7,9 @@ kit = "sky130hd"
 cells = 49000
 
 [limits]
-ir_drop_pct = 3
+# static drop on each rail: the specification's 3% is shared between the
+# levels, and the block keeps 0.5% of it (integration notes, power)
+ir_drop_pct = 0.5
 
 [timing]
 max_slew_ns = 0.75
