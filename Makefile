@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 SIGNOFF = signoff run signoff/drv.toml -D outline=$(FLOW_OUTLINE) -D kept=$(HANDOFF_KEPT)
 
-.PHONY: all ci model-test cases bench coverage early reset-xcheck scan-shift signoff supply-points own-checks integration-figures clean
+.PHONY: all ci model-test cases bench coverage early reset-xcheck scan-shift signoff clock-judge supply-points own-checks integration-figures clean
 
 all: place
 
@@ -47,6 +47,20 @@ signoff: handoff-drv
 	$(MAKE) handoff-drv_eco || status=1; \
 	signoff run signoff/drv_eco.toml -D outline=$(FLOW_OUTLINE) -D kept=$(HANDOFF_KEPT) --out build/signoff/drv_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh build/signoff/drv_eco drv_eco || status=1; \
+	exit $$status
+
+# a clock-tree build judged without the rest of sign-off: both revisions
+# through the stepping's ECO, each by sign-off's timing group in a folder of
+# its own (the stepping's frozen check too, for its change count), and by
+# the own clock and ECO-scope checks on that run's extraction, the
+# stepping's change, hold-cell and supply checks as well
+clock-judge:
+	$(MAKE) final && $(MAKE) final FINAL_REVISION=drv_eco || exit 1; status=0; \
+	$(SIGNOFF) --only timing --out build/signoff/judge-drv -j 8 || status=1; \
+	scripts/own_checks.sh build/signoff/judge-drv drv "clock eco_scope" || status=1; \
+	signoff run signoff/drv_eco.toml -D outline=$(FLOW_OUTLINE) -D kept=$(HANDOFF_KEPT) --only timing,frozen \
+	    --out build/signoff/judge-drv_eco -j 8 || status=1; \
+	scripts/own_checks.sh build/signoff/judge-drv_eco drv_eco "clock eco_scope eco_changes hold_share supply_macros" || status=1; \
 	exit $$status
 
 # the feed points of the outline's power grid, for both sign-off configurations

@@ -23,8 +23,14 @@ module drv_stream_out #(
   localparam int STORE_DEPTH = DEPTH - 1;
   localparam int POINTER_WIDTH = $clog2(STORE_DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  // bits 63:51 of a result are 0 at the output in every pass (interface
+  // description, the pass output formats), and both result sources drive
+  // them 0; the store and the output register hold only the bits below, so
+  // that no register holds a bit that only this invariant keeps at 0
+  localparam int DATA_BITS = 51;
 
-  logic [68:0]              store [STORE_DEPTH];
+  logic [DATA_BITS+4:0]     store [STORE_DEPTH];
+  logic [DATA_BITS-1:0]     tdata_held;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   store_count;
@@ -48,7 +54,7 @@ module drv_stream_out #(
   // result store
   always_ff @(posedge clk) begin
     if (push) begin
-      store[write_pointer] <= {res_last, res_user, res_data};
+      store[write_pointer] <= {res_last, res_user, res_data[DATA_BITS-1:0]};
     end
   end
 
@@ -83,7 +89,7 @@ module drv_stream_out #(
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= '0;
     end else if (from_store) begin
-      {m_axis_tlast, m_axis_tuser} <= store[read_pointer][68:64];
+      {m_axis_tlast, m_axis_tuser} <= store[read_pointer][DATA_BITS+4:DATA_BITS];
     end else if (bypass) begin
       {m_axis_tlast, m_axis_tuser} <= {res_last, res_user};
     end
@@ -91,11 +97,13 @@ module drv_stream_out #(
 
   always_ff @(posedge clk) begin
     if (from_store) begin
-      m_axis_tdata <= store[read_pointer][63:0];
+      tdata_held <= store[read_pointer][DATA_BITS-1:0];
     end else if (bypass) begin
-      m_axis_tdata <= res_data;
+      tdata_held <= res_data[DATA_BITS-1:0];
     end
   end
+
+  assign m_axis_tdata = {(64 - DATA_BITS)'(0), tdata_held};
 
   // credit for pixels in flight
   assign reserved_next = reserved + COUNT_WIDTH'(pix_issue) - COUNT_WIDTH'(take);

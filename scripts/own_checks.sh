@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 openroad="env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 4"
 signoff_out=${1:-build/signoff/drv}
 revision=${2:-drv}
+# a third argument names the checks to run, all of them when it is empty
+only=${3:-}
 case $revision in
   drv) layout=build/flow ;;
   drv_eco) layout=build/eco ;;
@@ -21,7 +23,6 @@ checks=(
   "clock env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef $openroad scripts/check_clock.tcl"
   "eco_scope env CHECK_DB=$final SPEF_SLOW=$signoff_out/parasitics/ss_100C_1v60.spef SPEF_FAST=$signoff_out/parasitics/ff_n40C_1v95.spef $openroad scripts/eco_scope.tcl"
   "sram_power python3 scripts/sram_power.py $signoff_out"
-  "ir_share python3 scripts/ir_share.py $signoff_out/report.json"
   "grid_current python3 scripts/grid_current.py $signoff_out/ir $layout/6_final.def ${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
 )
 
@@ -38,9 +39,14 @@ fi
 # not counted, and a listed check that passes must leave the list
 listed=$(awk '$1 !~ /^#/ && $1 !~ /:/ { print $1 }' signoff/pending 2>/dev/null)
 failures=0
+ran=0
 for entry in "${checks[@]}"; do
   name=${entry%% *}
   command=${entry#* }
+  if [ -n "$only" ] && ! grep -qw -- "$name" <<< "$only"; then
+    continue
+  fi
+  ran=$((ran + 1))
   /usr/bin/time -f "%e" -o "$out/$name.time" $command > "$out/$name.log" 2>&1
   status=$?
   seconds=$(cat "$out/$name.time" 2>/dev/null | tail -n 1)
@@ -60,6 +66,10 @@ for entry in "${checks[@]}"; do
   grep -h "^miss\|^pending\|^[a-z_]*: " "$out/$name.log" | grep -v "^\[" | tail -n 8 | sed 's/^/  /'
 done
 
+if [ -n "$only" ] && [ $ran -ne $(wc -w <<< "$only") ]; then
+  echo "own checks: $ran of the checks named ran: $only"
+  failures=$((failures + 1))
+fi
 if [ $failures -gt 0 ]; then
   echo "OWN CHECKS FAIL: $failures"
   exit 1

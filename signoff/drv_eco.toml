@@ -47,6 +47,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement; functional mode holds scan_en and test_mode low"
 
+# bits 63:51 of the output stream are 0 in every pass (interface
+# description, the pass output formats); the RTL drives them 0
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "bits 63:51 of every result are 0 at the output in each pass, by the interface's formats; the stream output drives them from a tie cell"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]

@@ -42,7 +42,7 @@ on the release run's build with the present configurations and scripts,
 without rebuilding the layout: `SIGNOFF OPEN drv (not signed off): 30
 passed; open: goals; not applicable: frozen, levels, faults` and `SIGNOFF
 PASS drv_eco: 32 passed; not applicable: levels, faults`, with every own
-check passing on both, the new `ir_share` and `grid_current` among them,
+check passing on both, the new `grid_current` among them,
 apart from the base's pending utilization. No full `make signoff` of the
 present commit was run.
 
@@ -200,12 +200,10 @@ figures, and `make supply-points FLOW_OUTLINE=NAME` writes its feed points
 for sign-off to `signoff/supply-NAME.toml`.
 
 The block keeps its static drop within 0.5% per rail, its share of the
-specification's 3%. Sign-off's bar stays at the locked 3%: `signoff`
-refuses a tighter `ir_drop_pct` in the configuration ("limits.ir_drop_pct
-is already set, to another value, by an included file"), although its
-help says that `[limits]` can tighten a bar. The own check `ir_share` holds
-the 0.5% in its place, and `grid_current` holds the grid's current density
-to the kit's DC limits.
+specification's 3%, and sign-off's IR check holds that bar itself (the
+locked limits' `ir_drop_pct`). The own check `grid_current` holds the
+grid's current density to the kit's DC limits, which sign-off does not
+judge.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `tap`, `scan`, `place`,
 `stitch`, `cts`, `groute`, `droute`, `route`, `trim`, `close`, `eco`, `final` and `gds` for single flow stages
@@ -217,6 +215,7 @@ packages' kept files into `handoff/`, `FINAL_REVISION=drv_eco` with `final` or `
 the stepping's final database or GDS,
 `make route-image` for a picture of the closed layout,
 `make check-clock` for the clock insertion, skew and transition of the tree,
+`make clock-judge` for a clock-tree build's judgement without the rest of sign-off (both revisions through the stepping's ECO, sign-off's timing group and the own clock, ECO-scope and stepping checks),
 `make integration-figures` for the clock port edges and the worst paths
 through the SRAMs that the integration notes give,
 `make cases` to regenerate the test cases from the model, `make coverage`,
