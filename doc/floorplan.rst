@@ -67,7 +67,10 @@ floorplan check holds each gap to its own minimum width. Outline 4.20
 (2,336.8 x 1,800.6 um, 4,207,736 um2) routed clean in a full run, whose
 sign-off passed every check of timing, layout, DRC and LVS, but its clock
 insertion reached 3.174 ns against 3.0 ns, so the flow's default stays release 1.0's outline
-(runs: area-recovery trials, outline 4.20 full run).
+(runs: area-recovery trials, outline 4.20 full run). Neither smaller outline
+is signed off: that full run of 4.20 also failed sign-off's ``rebuilt``
+check, since a first build of an outline has no kept hand-off views, and
+4.05 has not been detailed-routed.
 
 Macro rows
 ----------

@@ -35,6 +35,11 @@ if {[info exists ::env(SPEF_SLOW)]} {
 set max_insertion 3.0
 set max_skew 0.7
 set max_clock_transition 0.75
+# the hand-off's design targets for clk, under the caps above, so that a
+# netlist change or the top level's use of the clock keeps a margin; a
+# figure over its target is printed and does not fail the check
+set target_insertion 2.90
+set target_clock_transition 0.72
 set misses 0
 
 proc miss {message} {
@@ -130,6 +135,12 @@ foreach clock {clk ring_clk} {
     }
     if {$transition > $max_clock_transition} {
         miss [format "%s transition %.3f ns over %.2f ns" $clock $transition $max_clock_transition]
+    }
+    if {$clock eq "clk"} {
+        foreach {name value target} [list insertion $latest $target_insertion transition $transition $target_clock_transition] {
+            puts [format "target: %s %s %.3f ns against the design target of %.2f ns: %s" $clock $name $value $target \
+                [expr {$value <= $target ? "met" : "missed"}]]
+        }
     }
 }
 

@@ -35,7 +35,9 @@ area-recovery trials). Its best outline, 4,207,736 um2, routed clean in one
 full run, but its clock insertion reached 3.174 ns against 3.0 ns (run:
 outline 4.20 full run). After four rounds the recovery stopped, so the flow
 still builds release 1.0's outline; `FLOW_OUTLINE=4.20` or `4.05` builds
-the smaller ones. The recovery changed release 1.0's flow only in settings
+the smaller ones. Neither is signed off: 4.20's only full run failed the
+own clock check's insertion cap and sign-off's `rebuilt` check, and 4.05
+has not been detailed-routed. The recovery changed release 1.0's flow only in settings
 that its outline does not read; its control run repeated the release run's
 global-route stage exactly. Sign-off and the own checks were then run again
 on the release run's build with the present configurations and scripts,
@@ -194,7 +196,9 @@ synthesis to the base's package 3,358 s, of which detailed route, route, clock t
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 sign-off's `record` check compares with, after a change that moves the
 figures. `FLOW_OUTLINE=NAME` builds another outline of `flow/common.tcl` in
-every target; `make groute-trial FLOW_BUILD=build/trials/NAME
+every target (4.20 and 4.05 are not signed off: 4.20's only full run failed
+the clock insertion cap and the `rebuilt` check, and 4.05 has not been
+detailed-routed); `make groute-trial FLOW_BUILD=build/trials/NAME
 FLOW_OUTLINE=NAME` builds one through global route and prints the trials'
 figures, and `make supply-points FLOW_OUTLINE=NAME` writes its feed points
 for sign-off to `signoff/supply-NAME.toml`.
