@@ -91,6 +91,31 @@ proc band_fits {items} {
     return [expr {[llength $items] <= 12 && [span $items] <= [ord::microns_to_dbu 500]}]
 }
 
+# tree settings (FLOW_TREE)
+# 1.0 is release 1.0's tree. In split, a gate's taps in another band than
+# the gate's are shared among more band buffers, all beside the gate and
+# fed in parallel, rather than given a repeater in series in the trim
+# stage: such a band net runs across a macro row to its taps, and its
+# transition was the block's largest (clock_band_22_net 0.727 ns on the
+# release run, 0.741 ns on the stepping). Its driver's own output was
+# already at 0.684 ns with 0.40 pF of wire and 0.05 pF of pins: the run
+# across the row is most of the load, so a group of at most five taps
+# within 300 um takes about a third off each net (reproduction run, trim
+# stage's extraction).
+set tree 1.0
+if {[info exists ::env(FLOW_TREE)]} {
+    set tree $::env(FLOW_TREE)
+}
+if {$tree ni {1.0 split}} {
+    error "cts: tree $tree is not one of 1.0 split"
+}
+set far_band_taps 5
+set far_band_span 300
+proc far_band_fits {items} {
+    global far_band_taps far_band_span
+    return [expr {[llength $items] <= $far_band_taps && [span $items] <= [ord::microns_to_dbu $far_band_span]}]
+}
+
 # sram clock pins
 # each gets a buffer of its own beside it, fed like a tap of ungated
 # registers
@@ -215,9 +240,18 @@ dict for {key items} $band_groups {
 }
 
 set band_count 0
+set far_groups 0
 dict for {key items} $band_groups {
     lassign $key net band
-    foreach group [split_group $items band_fits] {
+    set fits band_fits
+    if {$tree eq "split" && $net ne $clock_net
+            && $band != [band_of [lindex [[[$net getFirstOutput] getInst] getLocation] 1]]} {
+        set fits far_band_fits
+    }
+    foreach group [split_group $items $fits] {
+        if {$fits eq "far_band_fits"} {
+            incr far_groups
+        }
         set pins [lmap item $group {lindex $item 0}]
         if {$net eq $clock_net} {
             set location [dict get $band_hubs $band]
@@ -285,7 +319,7 @@ estimate_parasitics -placement
 balance_clock_tree clock_delay_ {estimate_parasitics -placement} 12 0.3
 set delay_count $::balance_delay_count
 set tree_cells [expr {[llength [$block getInsts]] - $initial_cells}]
-puts "cts: $tap_count taps, $band_count band buffers, $delay_count delay cells"
+puts "cts: tree $tree, $tap_count taps, $band_count band buffers ($far_groups for gated taps in another band), $delay_count delay cells"
 report_timing_summary
 
 # timing repair

@@ -5,6 +5,10 @@ export FLOW_BUILD
 FLOW_DEFAULT_OUTLINE := 1.0
 FLOW_OUTLINE ?= $(FLOW_DEFAULT_OUTLINE)
 export FLOW_OUTLINE
+# the clock tree's settings, one of those in flow/cts.tcl: 1.0 is release
+# 1.0's tree
+FLOW_TREE ?= 1.0
+export FLOW_TREE
 # a seed for global routing, only to measure how far its results spread
 FLOW_GROUTE_SEED ?=
 export FLOW_GROUTE_SEED
@@ -36,7 +40,8 @@ FLOW_INPUTS_tap := $(FLOW_BUILD)/pdn.odb flow/common.tcl flow/tap.tcl
 FLOW_INPUTS_scan := $(FLOW_BUILD)/tap.odb flow/common.tcl flow/scan.tcl $(FLOW_SDC)
 FLOW_INPUTS_place := $(FLOW_BUILD)/scan.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
 FLOW_INPUTS_stitch := $(FLOW_BUILD)/place.odb flow/common.tcl flow/stitch.tcl $(FLOW_SDC)
-FLOW_INPUTS_cts := $(FLOW_BUILD)/stitch.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $(FLOW_SDC)
+FLOW_INPUTS_cts := $(FLOW_BUILD)/stitch.odb flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $(FLOW_SDC) \
+    $(FLOW_BUILD)/settings/tree
 FLOW_INPUTS_groute := $(FLOW_BUILD)/cts.odb flow/common.tcl flow/groute.tcl flow/clock_balance.tcl $(FLOW_SDC) \
     $(FLOW_BUILD)/settings/groute_seed
 FLOW_INPUTS_droute := $(FLOW_BUILD)/groute.odb flow/common.tcl flow/droute.tcl flow/clock_guides.tcl $(FLOW_SDC)
@@ -44,7 +49,7 @@ FLOW_INPUTS_route := $(FLOW_BUILD)/droute.odb flow/common.tcl flow/route.tcl flo
 FLOW_INPUTS_image := $(FLOW_BUILD)/place.odb flow/image.tcl
 FLOW_INPUTS_trim := $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/trim/ss_100C_1v60.spef $(FLOW_BUILD)/trim/ff_n40C_1v95.spef \
     $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/clock_guides.tcl flow/trim.tcl $(FLOW_SDC) \
-    flow/extract.tcl $(FLOW_RCX_RULES_max) $(FLOW_RCX_RULES_min) $(FLOW_KIT_TECH_LEF)
+    flow/extract.tcl $(FLOW_RCX_RULES_max) $(FLOW_RCX_RULES_min) $(FLOW_KIT_TECH_LEF) $(FLOW_BUILD)/settings/tree
 FLOW_INPUTS_close := $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/close/ss_100C_1v60.spef $(FLOW_BUILD)/close/ff_n40C_1v95.spef \
     $(FLOW_MACRO_VIEWS) flow/common.tcl flow/net_names.tcl flow/reroute.tcl flow/eco.tcl $(FLOW_SDC) \
     flow/extract.tcl $(FLOW_RCX_RULES_max) $(FLOW_RCX_RULES_min) $(FLOW_KIT_TECH_LEF)
@@ -68,6 +73,9 @@ flow-force:
 $(FLOW_BUILD)/settings/outline: flow-force
 	@mkdir -p $(@D)
 	@echo "$(FLOW_OUTLINE)" | cmp -s - $@ || echo "$(FLOW_OUTLINE)" > $@
+$(FLOW_BUILD)/settings/tree: flow-force
+	@mkdir -p $(@D)
+	@echo "$(FLOW_TREE)" | cmp -s - $@ || echo "$(FLOW_TREE)" > $@
 $(FLOW_BUILD)/settings/groute_seed: flow-force
 	@mkdir -p $(@D)
 	@echo "$(FLOW_GROUTE_SEED)" | cmp -s - $@ || echo "$(FLOW_GROUTE_SEED)" > $@
