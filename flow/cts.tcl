@@ -95,13 +95,15 @@ proc band_fits {items} {
 # 1.0 is release 1.0's tree. In split, a gate's taps in another band than
 # the gate's are shared among more band buffers, all beside the gate and
 # fed in parallel, rather than given a repeater in series in the trim
-# stage: such a band net runs across a macro row to its taps, and its
-# transition was the block's largest (clock_band_22_net 0.727 ns on the
-# release run, 0.741 ns on the stepping). Its driver's own output was
-# already at 0.684 ns with 0.40 pF of wire and 0.05 pF of pins: the run
-# across the row is most of the load, so a group of at most five taps
-# within 300 um takes about a third off each net (reproduction run, trim
-# stage's extraction).
+# stage. Such a band net runs across a macro row to its taps: on the
+# control build of release 1.1, clock_band_46_net (ten taps of the sweep
+# engine's gate) had 0.44 pF of wire and 0.08 pF of pins, its driver's own
+# output was at 0.787 ns and its taps at 0.874 ns, and the trim stage's
+# repeater on it left its branch the latest at 3.259 ns with no delay cell
+# left to take out. So such a group of taps takes its own band buffer once
+# its estimated load is at most 0.38 pF: 0.26 fF a micron (that net's wire
+# over its gate-to-taps distance plus the taps' half perimeter) and 8 fF a
+# tap, for about 0.6 ns at its driver.
 set tree 1.0
 if {[info exists ::env(FLOW_TREE)]} {
     set tree $::env(FLOW_TREE)
@@ -109,11 +111,21 @@ if {[info exists ::env(FLOW_TREE)]} {
 if {$tree ni {1.0 split}} {
     error "cts: tree $tree is not one of 1.0 split"
 }
-set far_band_taps 5
-set far_band_span 300
+set far_band_load 0.38
+set far_band_wire 0.26e-3
+set far_band_pin 0.008
+set far_band_source {0 0}
+proc far_band_estimate {items} {
+    global far_band_wire far_band_pin far_band_source
+    lassign [group_centre $items] x y
+    lassign $far_band_source source_x source_y
+    set distance [ord::dbu_to_microns [expr {abs($x - $source_x) + abs($y - $source_y)}]]
+    set length [expr {$distance + [ord::dbu_to_microns [half_perimeter $items]]}]
+    return [expr {$far_band_wire * $length + $far_band_pin * [llength $items]}]
+}
 proc far_band_fits {items} {
-    global far_band_taps far_band_span
-    return [expr {[llength $items] <= $far_band_taps && [span $items] <= [ord::microns_to_dbu $far_band_span]}]
+    global far_band_load
+    return [expr {[band_fits $items] && [far_band_estimate $items] <= $far_band_load}]
 }
 
 # sram clock pins
@@ -247,10 +259,13 @@ dict for {key items} $band_groups {
     if {$tree eq "split" && $net ne $clock_net
             && $band != [band_of [lindex [[[$net getFirstOutput] getInst] getLocation] 1]]} {
         set fits far_band_fits
+        set far_band_source [[[$net getFirstOutput] getInst] getLocation]
     }
     foreach group [split_group $items $fits] {
         if {$fits eq "far_band_fits"} {
             incr far_groups
+            puts [format "cts: %d taps of %s in band %d, estimated %.3f pF" [llength $group] \
+                [[[$net getFirstOutput] getInst] getName] $band [far_band_estimate $group]]
         }
         set pins [lmap item $group {lindex $item 0}]
         if {$net eq $clock_net} {
