@@ -12,6 +12,36 @@ source flow/clock_guides.tcl
 # and met4
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
 
+# detailed routing of the changed nets
+# On routed wires the router can stop with DRT-1231, a pin without access
+# point, on a net that the change did not touch: on the first build of the
+# split tree it stopped so at u_regs/height[6]$_DFFE_PN1P_/SCE, with no new
+# cell within 3 um of that register. The wires of that pin's net are then
+# taken out too, and the router runs again, up to three times.
+proc route_with_access_retry {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$attempt > 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+            error "route: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            error "route: DRT-1231 at $inst_name/$pin_name, which the database does not hold"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "route: DRT-1231 at $inst_name/$pin_name, wires of [$net getName] taken out, routing again"
+    }
+}
+
 # antennas
 # the global-route stage put in the diodes that its wires called for. What
 # the routed wires still break gets one more round here: each round routes
@@ -35,8 +65,7 @@ for {set round 1} {1} {incr round} {
     check_placement
     connect_supplies
     lift_clock_guides route
-    detailed_route \
-        -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
+    route_with_access_retry -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
 }
 
 # fill
