@@ -8,8 +8,9 @@ run that covers it. Bench runs are named by their plusargs, and cases by
 their folder under ``tests/cases``. Rows P1 to P6 are faults found in the
 layout and reports of the second routed pass, rows H1 to H5 faults found in
 the ninth routed pass and its hand-off, rows A1 to A5 faults found in
-release 1.0's floorplan and grid, and rows J1 to J4 faults found in the plan
-to recover its area.
+release 1.0's floorplan and grid, rows J1 to J4 faults found in the plan
+to recover its area, rows F1 to F5 faults found in the area recovery's
+landing, and rows K1 to K5 faults found in the plan of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +334,8 @@ to recover its area.
        block's share of the drop (0.5% per rail) with the current density
        checked against the kit's limits (floorplan document, section Power
        grid). Release 1.0's grid is unchanged.
-     - run: area-recovery trials (measurements); own checks ir_share and
-       grid_current in the outline 4.20 full run
+     - run: area-recovery trials (measurements); own check grid_current
+       in the outline 4.20 full run
    * - A2
      - The gaps of a row were equal, while the middle gap of row 1 and both
        gaps of row 2 carried twice the crossing traffic of the others
@@ -382,11 +383,11 @@ to recover its area.
      - A grid sized against the whole 3% could reach 1.5% and pass
        sign-off while spending the top level's share.
      - high
-     - The block keeps 0.5% per rail. Sign-off's bar stays at the locked
+     - The block keeps 0.5% per rail. Sign-off's bar stayed at the locked
        3%, since the command refuses a second value for a limit that the
-       locked file sets, and the own check ``ir_share`` holds 0.5%.
-     - own check ir_share in the outline 4.20 full run and on release
-       1.0's sign-off outputs
+       locked file sets, and an own check held 0.5% until the locked
+       limits took the 0.5% themselves (row F1).
+     - sign-off's IR check in the reproduction run
    * - J2
      - Global routing moves clock nets off met3 and met4 in its overflow
        rounds, so a trial judged at global route could hide the clock's
@@ -412,3 +413,91 @@ to recover its area.
        seed set give the range (50 to 160 after the lift), and every trial
        runs on the pinned eight threads.
      - run: area-recovery trials (control runs)
+   * - F1
+     - An own script held sign-off's own drop figure to a second bar of
+       0.5% per rail, while sign-off's bar stood at 3%.
+     - medium
+     - The locked limits hold 0.5% per rail in both configurations, so
+       sign-off's IR check holds the block's share itself. The own check
+       and its test case are gone; the integration notes give the shares
+       with sign-off's figure. ``scripts/grid_current.py`` stays, since
+       sign-off does not judge current density.
+     - sign-off's IR check in the reproduction run
+   * - F2
+     - No ``make signoff`` of main had run since release 1.0, although the
+       floorplan, power-grid and global-route stages, the flow's settings,
+       both sign-off configurations and ``scripts/sram_power.py`` had
+       changed; that the default still built release 1.0 rested on a
+       global-route control run and on sign-off runs over the old build.
+     - high
+     - One clean ``make signoff`` of main with the new limits from an empty
+       build folder on eight threads, its figures compared with the README.
+     - run: reproduction run
+   * - F3
+     - Sign-off's ``rtl`` check left 156 compare points undecided on
+       random runs in both revisions: bits 51 to 63 of the stream output
+       register and of each of its store's eleven entries. Both result
+       sources drive those bits 0, which the RTL held in registers that
+       only that invariant keeps at 0. On the synthesized netlist the
+       check failed outright (60 registers differing, 55 without a partner
+       and 163 undecided).
+     - high
+     - The stream output stores and registers only bits 50:0 and drives
+       bits 63:51 as 0, which every pass's output format gives (interface
+       description, pass output formats). The 13 constant outputs are
+       listed for the structure check.
+     - sign-off's rtl check on the synthesized netlist and on the final
+       netlists (verification document, section Equivalence with the RTL)
+   * - F4
+     - The clock figures sat at their caps: 0.741 ns of clock transition
+       on the stepping against 0.75 ns, and 2.952 ns of clk insertion
+       against 3.0 ns. The router's seed alone moved insertion by 89 ps
+       at global route, and a repeater in series on a gated band net had
+       made its branch the latest.
+     - high
+     - Design targets of 2.90 ns of insertion and 0.72 ns of clock
+       transition, which the own clock check prints; a split tree
+       (``FLOW_TREE=split``) that shares a gate's taps in another band
+       among band buffers in parallel, and a trim target of 2.85 ns.
+     - run: clock margins
+   * - F5
+     - The README offered outlines 4.20 and 4.05 as builds, though neither
+       is signed off.
+     - low
+     - The README and the floorplan document say so beside the setting.
+     - README, floorplan document (section Smaller outlines)
+   * - K1
+     - A reproduction run stops being a control once the netlist changes.
+     - medium
+     - The reproduction run only shows that main rebuilds release 1.0. A
+       control build of the changed netlist with release 1.0's tree is
+       the reference of the clock trials.
+     - runs: reproduction run, clock margins (control)
+   * - K2
+     - A setup gain at the ports could be claimed for a lower insertion,
+       although the worst path is between registers and the port budgets
+       count from the mean clock arrival.
+     - low
+     - No such claim is made; setup is stated only as measured.
+     - run: clock margins
+   * - K3
+     - A supply derating at the top level's share alone would understate
+       what the block sees.
+     - medium
+     - The derating uses the whole 3% (1.552 V at the slow corner),
+       interpolated between the kit's ss 1.60 V and 1.40 V views.
+     - integration notes, section Supply derating
+   * - K4
+     - Trials judged on the flow's own estimates miss sign-off's clock
+       figures by about 0.2 ns.
+     - high
+     - Each trial is judged by sign-off's timing group and by the own
+       clock check on that run's extraction (``make clock-judge``).
+     - run: clock margins
+   * - K5
+     - A repeater in series on a clock net mends its transition at the
+       cost of its branch's insertion.
+     - high
+     - The split tree shares a gate's far taps among band buffers in
+       parallel, each within an estimated load of 0.38 pF.
+     - run: clock margins (trial 1)

@@ -614,6 +614,43 @@ level uses these margins up in the following ways.
 - The worst setup path ends at the ``s_axis_tready`` output, whose 5.4 ns
   of output delay the top level must not exceed.
 
+Supply derating
+~~~~~~~~~~~~~~~
+
+The block is timed at the slow corner's nominal 1.60 V. The specification's
+3% of static drop is shared: the block keeps 0.5% and the top level 2.5%,
+so a cell of the block may see 1.552 V at the slow corner. On the control
+build of release 1.1 (the changed stream output with release 1.0's clock
+tree; run: clock margins), ``scripts/supply_derate.py`` timed the final
+database with sign-off's slow extraction at the kit's ss_100C_1v60 and
+ss_100C_1v40 cell views and interpolated linearly to 1.552 V. The SRAMs
+keep their typical-only views at both supplies, so the figures are
+estimates, and since a cell's delay rises faster as the supply falls, the
+straight line between the two views overstates the change at 1.552 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.60 V
+     - 1.40 V
+     - 1.552 V, interpolated
+   * - ``clk`` insertion
+     - 3.263 ns
+     - 4.542 ns
+     - 3.570 ns (+0.307 ns)
+   * - worst setup slack, functional mode
+     - +0.217 ns
+     - -4.951 ns
+     - -1.023 ns (-1.240 ns)
+
+The worst setup path at 1.60 V runs from ``u_stream_in/held_count[1]`` to
+``u_stream_in/s_axis_tready``, and at 1.40 V from ``u_sweep/pipe_valid[8]``
+to the same register. A top level that lets the block's supply fall by the
+whole 3% at the slow corner therefore needs about 1.2 ns more on the
+block's worst paths than the sign-off at 1.60 V shows, or a slow corner
+that already includes the drop.
+
 Open items
 ----------
 

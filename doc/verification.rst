@@ -193,6 +193,36 @@ random cycles rather than a proof), and its structure check found no latch,
 loop, constant output, unread input or badly driven net (run: second routed
 pass).
 
+Equivalence with the RTL
+------------------------
+
+Up to release 1.0, sign-off's ``rtl`` check left 156 compare points
+undecided in both revisions and rested them on 64 random runs of 20,000
+cycles: bits 51 to 63 of ``u_stream_out/m_axis_tdata`` and of each of the
+eleven entries of ``u_stream_out/store``. Both result sources, the
+validation stage and the sweep engine, drive those bits 0, and every pass's
+output format gives them as 0 (interface description, pass output
+formats). The RTL still held them in registers, which start from any value
+in the check and equal the netlist's only under that invariant. Run on
+the synthesized netlist of that RTL (a scratch configuration with
+``files.odb`` at the floorplan stage's database), the check failed: 60
+registers' next states differed, among them bits 51 to 55 of each store
+entry, the netlist's bits 64 to 68 of each entry had no partner, the
+output's ``tlast`` and ``tuser`` registers were unmatched, and 163 points
+were undecided, seven of them in the sweep engine's plane products. The
+cause of the pairing was not traced further than that list.
+
+The stream output now holds only bits 50:0 in its store and output
+register and drives bits 63:51 as 0, and the structure check lists those
+13 constant outputs. On the synthesized netlist of the changed RTL the
+check proved every point with no random runs; on the control build's final
+netlist it proved 80 of 80 outputs, 4,714 of 4,714 registers' next states,
+4,651 registers' clocks and edges and their resets and sets, and 515 of
+515 macro inputs, again with no random runs and an empty ``points.txt``
+(run: clock margins, control). The locked bench, coverage and mutants
+passed on the changed RTL (15 of 15 bench items, coverage 3 of 3, mutants
+2 of 2 with the three survivors below).
+
 Coverage over the bench runs is 99.71% of lines and 99.18% of branches, and
 runs in CI. The lines not reached are two default arms of state machines for
 state codes that no input leads to, the ring node's branch for an

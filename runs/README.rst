@@ -584,6 +584,33 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - clean
      - 299,984
      - outline 4.20 full run
+   * - reproduction run of main before the RTL change (commit ab1075f)
+     - base sign-off (LVS again with a home folder), stepping ECO
+     - 0.211
+     - 0
+     - 0.021
+     - 0
+     - clean
+     - 301,029
+     - reproduction run
+   * - control: changed stream output, release 1.0's tree
+     - both revisions' timing (failed: clk insertion 3.263 ns)
+     - 0.217
+     - 0
+     - 0.025
+     - 0
+     - -
+     - -
+     - clock margins
+   * - trial 1: split tree
+     - trim stage, running
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - clock margins
 
 Records
 -------
@@ -616,3 +643,5 @@ Records
    2026-12-23-release-run
    2026-12-23-area-recovery-trials
    2026-12-23-outline-4.20-full-run
+   2026-12-24-reproduction-run
+   2026-12-24-clock-margins

@@ -12,7 +12,24 @@ with ten OpenRAM SRAM macros.
 
 ![Routed block](runs/images/release-run.png)
 
-Release 1.0 delivers both revisions (release notes: [Release 1.0](doc/release.rst)).
+Release 1.0 delivers both revisions (release notes: [Release 1.0](doc/release.rst)),
+and stays the release: it is rebuilt from its commit 3d49f3f, whose
+limits files hold the 3% drop bar of their day, so that its sign-off
+against the present lock fails the lock check. Main has
+moved on towards release 1.1 and does not build release 1.0. Its RTL holds
+one change, with which sign-off's `rtl` check proves every compare point
+(design review row F3), and the locked limits now hold the block's 0.5%
+share of the static drop on each rail. With release 1.0's clock-tree
+settings, which main still builds by default, that netlist misses the clk
+insertion cap on both revisions: 3.263 ns and 3.248 ns against 3.0 ns,
+while every other figure of the control build meets release 1.0's (run:
+clock margins). `FLOW_TREE=split` is the first clock trial towards the
+design targets of 2.90 ns of insertion and 0.72 ns of clock transition; it
+is not signed off. A reproduction run of main before the RTL change
+(commit ab1075f) rebuilt release 1.0's base byte for byte (run:
+reproduction run).
+
+The rest of this README describes release 1.0 unless it names main.
 The stepping revision `drv_eco` is signed off. The base revision `drv` is
 not, since its die is over the area goal. `make signoff` builds every stage
 from synthesis to the final database, the GDS and the hand-off package,
@@ -87,7 +104,11 @@ the die areas of the outline study and the outline 4.20 full run.
 The RTL is frozen as of the first routed pass. One change followed, with
 its reason from the second routed pass's timing report: every stream input
 is now captured in a register at the port (design review row P4), which
-the bench and the four-state reset check cover. Later RTL changes need a
+the bench and the four-state reset check cover. A second followed for
+release 1.1, with its reason from sign-off's `rtl` check: the stream
+output holds only result bits 50:0 and drives bits 63:51 as 0, which every
+pass's output format gives, so that no register holds a bit that only an
+invariant keeps at 0 (design review row F3). Later RTL changes need a
 reason from a report, a review or a failing test.
 
 In the release run the standard cells and taps took 327,778 um2 (53,927
