@@ -113,4 +113,34 @@ above. The third stopped in the route stage with DRT-1231, a pin without
 access point at ``u_regs/height[6]$_DFFE_PN1P_/SCE`` with no new cell
 within 3 um; the route stage now takes that pin's net's wires out and
 routes again, and then ended with 9 nets in antenna violation, as the
-control's 10. Its figures follow once its ECO and judgement have run.
+control's 10.
+
+On the route stage's extraction the split did not give the sweep engine's
+far taps the load that the estimate promised, and it slowed the whole
+sweep engine's tree::
+
+    trim: routed, 4674 clk sinks from 2.502 to 3.341 ns, clock transition 0.854 ns on clock_band_49_net, at ss_100C_1v60
+    trim: with 3 repeaters, 4674 clk sinks from 2.501 to 3.453 ns, clock transition 0.621 ns on sweep_clk, at ss_100C_1v60
+
+- ``clock_band_49_net``, five of the sweep engine's taps in band 1
+  estimated at 0.377 pF, had 0.47 pF of wire and 0.04 pF of pins once
+  routed, 0.765 ns at its driver and 0.854 ns at its taps. The estimate
+  takes the straight distance from the gate to the taps, and the route
+  runs through a gap of the macro row between them.
+- The sweep engine's gate drove 15 loads with 0.11 pF of pins, where the
+  control's drove 12 with 0.04 pF, most of them small delay cells ahead
+  of its band buffers. Its own net, ``sweep_clk``, rose from 0.310 to
+  0.621 ns, the gate's output from 1.355 to 1.593 ns, and none of the
+  gate's twelve branches had a delay cell left: they ended without any at
+  2.755 to 3.341 ns (``scripts/clock_branches.tcl``), against the
+  control's latest sweep branch of 2.904 ns without delay cells. The
+  trim stage cannot take any of them under 2.85 ns, so trial 1 misses the
+  insertion target and the cap on the base, whatever its later stages
+  give.
+
+What the second trial would change, from these paths: the far groups of a
+gate hang from a copy of the gate beside it, with the same enable and test
+enable, so that the gate's own net keeps about the control's load; and a far
+group's estimated load follows its route through the nearest gap of the
+macro row between the gate's band and the taps' band. Trial 1's later
+stages and judgement were still running when this record was written.

@@ -25,7 +25,8 @@ insertion cap on both revisions: 3.263 ns and 3.248 ns against 3.0 ns,
 while every other figure of the control build meets release 1.0's (run:
 clock margins). `FLOW_TREE=split` is the first clock trial towards the
 design targets of 2.90 ns of insertion and 0.72 ns of clock transition; it
-is not signed off. A reproduction run of main before the RTL change
+is not signed off, and its routed tree left the sweep engine's branches
+at up to 3.341 ns with no delay cell to take out (run: clock margins). A reproduction run of main before the RTL change
 (commit ab1075f) rebuilt release 1.0's base byte for byte (run:
 reproduction run).
 
