@@ -104,12 +104,45 @@ proc band_fits {items} {
 # its estimated load is at most 0.38 pF: 0.26 fF a micron (that net's wire
 # over its gate-to-taps distance plus the taps' half perimeter) and 8 fF a
 # tap, for about 0.6 ns at its driver.
+#
+# In copies, the routed wires of the split tree's first trial showed that
+# sharing does not serve (run: clock margins). A far group's run goes
+# through a gap of the macro row between the bands, about 1,500 um of wire
+# (clock_band_49_net: 0.47 pF of wire for five taps, 0.854 ns), so even one
+# tap a band buffer would load it near 0.4 pF; and the more band buffers
+# the gate drove, the slower its own net (sweep_clk from 0.310 to 0.621 ns),
+# until none of its branches had a delay cell left (3.341 ns). So in copies
+# each gate with taps in another band gets a copy of itself in that band,
+# amid those taps, on the same enable and test enable, and its band
+# buffers there drive them over short wires. The long run is then that of
+# the copies' own trunk from the port, an ungated net like the bands'
+# trunks.
 set tree 1.0
 if {[info exists ::env(FLOW_TREE)]} {
     set tree $::env(FLOW_TREE)
 }
-if {$tree ni {1.0 split}} {
-    error "cts: tree $tree is not one of 1.0 split"
+if {$tree ni {1.0 split copies}} {
+    error "cts: tree $tree is not one of 1.0 split copies"
+}
+
+# a copy of a clock gate, on the same clock, enable and test enable,
+# driving a net of its own, at the given place
+proc copy_gate {gate name location} {
+    global block
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $copy setLocation {*}$location
+    $copy setPlacementStatus PLACED
+    return $copy
 }
 set far_band_load 0.38
 set far_band_wire 0.26e-3
@@ -253,13 +286,29 @@ dict for {key items} $band_groups {
 
 set band_count 0
 set far_groups 0
+set gate_copies {}
 dict for {key items} $band_groups {
     lassign $key net band
     set fits band_fits
-    if {$tree eq "split" && $net ne $clock_net
+    set input_net $net
+    set location ""
+    if {$tree in {split copies} && $net ne $clock_net
             && $band != [band_of [lindex [[[$net getFirstOutput] getInst] getLocation] 1]]} {
-        set fits far_band_fits
-        set far_band_source [[[$net getFirstOutput] getInst] getLocation]
+        set gate [[$net getFirstOutput] getInst]
+        if {$tree eq "split"} {
+            set fits far_band_fits
+            set far_band_source [$gate getLocation]
+        } else {
+            # the copy amid the gate's taps in this band, kept 10 um inside it
+            lassign [group_centre $items] x y
+            lassign [lindex $bands $band] bottom top
+            set margin [ord::microns_to_dbu 10]
+            set location [list $x [expr {min(max($y, $bottom + $margin), $top - $margin)}]]
+            set copy [copy_gate $gate "[$gate getName]_band_$band" $location]
+            dict set gate_copies $copy $band
+            set input_net [[$copy findITerm GCLK] getNet]
+            puts "cts: [$copy getName] for [llength $items] taps of [$gate getName] in band $band"
+        }
     }
     foreach group [split_group $items $fits] {
         if {$fits eq "far_band_fits"} {
@@ -268,12 +317,14 @@ dict for {key items} $band_groups {
                 [[[$net getFirstOutput] getInst] getName] $band [far_band_estimate $group]]
         }
         set pins [lmap item $group {lindex $item 0}]
-        if {$net eq $clock_net} {
-            set location [dict get $band_hubs $band]
+        if {$location ne ""} {
+            set buffer_location $location
+        } elseif {$net eq $clock_net} {
+            set buffer_location [dict get $band_hubs $band]
         } else {
-            set location [[[$net getFirstOutput] getInst] getLocation]
+            set buffer_location [[[$net getFirstOutput] getInst] getLocation]
         }
-        add_buffer $clock_buffer clock_band_$band_count $net $pins $location
+        add_buffer $clock_buffer clock_band_$band_count $input_net $pins $buffer_location
         incr band_count
     }
 }
@@ -286,7 +337,10 @@ set port_location [list [lindex [centre [[$block findBTerm clk] getBBox]] 0] \
 set trunk_loads {}
 foreach pin [$clock_net getITerms] {
     set inst [$pin getInst]
-    if {$inst in $large_gates} {
+    if {[dict exists $gate_copies $inst]} {
+        # the gate copies of a band ride on a trunk of their own
+        dict lappend trunk_loads copies_[dict get $gate_copies $inst] $pin
+    } elseif {$inst in $large_gates} {
         dict lappend trunk_loads gates $pin
     } else {
         dict lappend trunk_loads band_[band_of [lindex [$inst getLocation] 1]] $pin
@@ -334,7 +388,7 @@ estimate_parasitics -placement
 balance_clock_tree clock_delay_ {estimate_parasitics -placement} 12 0.3
 set delay_count $::balance_delay_count
 set tree_cells [expr {[llength [$block getInsts]] - $initial_cells}]
-puts "cts: tree $tree, $tap_count taps, $band_count band buffers ($far_groups for gated taps in another band), $delay_count delay cells"
+puts "cts: tree $tree, $tap_count taps, $band_count band buffers ($far_groups for gated taps in another band), [dict size $gate_copies] gate copies, $delay_count delay cells"
 report_timing_summary
 
 # timing repair

@@ -71,7 +71,8 @@ if {$groute_input eq "cts"} {
         global_route -start_incremental
     }
     global_route -start_incremental
-    # With the split tree (FLOW_TREE, flow/cts.tcl) the target is at most
+    # With the split tree or its gate copies (FLOW_TREE, flow/cts.tcl) the
+    # target is at most
     # the trim stage's insertion target of 2.85 ns: these parasitics read
     # a clock net on the met1 and met2 guides that the router gave it in
     # its overflow rounds, which the detailed-route stage lifts to met3 and
@@ -82,7 +83,7 @@ if {$groute_input eq "cts"} {
     # the control build.
     set tree [expr {[info exists ::env(FLOW_TREE)] ? $::env(FLOW_TREE) : "1.0"}]
     set allowance 0.0
-    if {$tree eq "split"} {
+    if {$tree in {split copies}} {
         array unset latest
         set port_latest [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets clk]] {latest_arrival $pin}]]
         array unset latest

@@ -33,7 +33,8 @@ file mkdir $trim_build
 # (run: ninth routed pass).
 set floor_insertion 2.35
 set target_transition 0.74
-# With the split tree (FLOW_TREE, flow/cts.tcl) the targets follow the
+# With the split tree or its gate copies (FLOW_TREE, flow/cts.tcl) the
+# targets follow the
 # hand-off's design targets of 2.90 ns of clk insertion and 0.72 ns of clock
 # transition, with the margins that the release's targets kept under the
 # caps of 3.0 and 0.75 ns: a repeater over 0.70 ns, and the insertion
@@ -42,10 +43,10 @@ set tree 1.0
 if {[info exists ::env(FLOW_TREE)]} {
     set tree $::env(FLOW_TREE)
 }
-if {$tree ni {1.0 split}} {
-    error "trim: tree $tree is not one of 1.0 split"
+if {$tree ni {1.0 split copies}} {
+    error "trim: tree $tree is not one of 1.0 split copies"
 }
-if {$tree eq "split"} {
+if {$tree in {split copies}} {
     set target_transition 0.70
 }
 # a delay cell whose removal would join pins over a longer span stays, since
@@ -247,7 +248,7 @@ proc route_clock_changes {name new_insts nets} {
 # 2.95 ns, 50 ps under the insertion limit of 3.0 ns for the rerouted
 # wires: with the gate copies by band only the strip's branch was left over
 # 2.95 ns without delay cells (run: clock branches)
-set insertion_limit_target [expr {$tree eq "split" ? 2.85 : 2.95}]
+set insertion_limit_target [expr {$tree in {split copies} ? 2.85 : 2.95}]
 set target_insertion [expr {min([report_clock "routed"], $insertion_limit_target)}]
 
 # repeaters
