@@ -142,5 +142,43 @@ What the second trial would change, from these paths: the far groups of a
 gate hang from a copy of the gate beside it, with the same enable and test
 enable, so that the gate's own net keeps about the control's load; and a far
 group's estimated load follows its route through the nearest gap of the
-macro row between the gate's band and the taps' band. Trial 1's later
-stages and judgement were still running when this record was written.
+macro row between the gate's band and the taps' band.
+
+The trim stage then ended at 3.453 ns with the sweep engine's branch
+behind the repeater on ``clock_band_49_net`` as the latest and no delay
+cell left in it::
+
+    trim: round 1, u_sweep/u_plane/pair_x\[0\]\[1\]$_DFF_P_ at 3.453 ns has no delay cell left to take out
+    trim: trimmed, 4674 clk sinks from 2.501 to 3.453 ns, clock transition 0.621 ns on sweep_clk, at ss_100C_1v60
+
+No later stage could bring a branch without delay cells under the cap, so
+trial 1 was stopped in its close stage and not judged further: it misses
+the insertion cap and the design target. Stage times, in seconds, from the
+control's stitched database: clock tree 98 and global route 590 (third
+start), route 1,113 with the retry, trim 505.
+
+Trial 2: gate copies
+--------------------
+
+Both of trial 1's causes come from the long run between bands: a far
+group's run through a gap is about 1,500 um, near 0.4 pF of wire for a
+single tap, so sharing the taps among more band buffers cannot bring such
+a net under 0.72 ns, and each added band buffer loads the gate. A copy of
+the gate beside it for the far groups, with each far group's run estimated
+through the gaps at 0.30 fF a micron, was run through the clock-tree stage
+alone on the control's placement first: the load rule split most far
+groups down to single taps, each carrying the whole run, and that version
+was not built further.
+
+``FLOW_TREE=copies`` instead gives each clock gate with taps in another
+band a copy of itself in that band, amid those taps, on the same enable
+and test enable. Its band buffers sit beside it and drive their taps over
+short wires, and the copies of a band hang from a trunk of their own at
+the port, an ungated long run like the bands' trunks, which have delay
+cells downstream for the trim stage to take out. On the control's
+placement the clock-tree stage made five copies (the accumulator's,
+the solver's and the sweep engine's gates in band 1, the sweep engine's
+and the validation stage's in band 3), and its balance target on
+placement parasitics fell from 2.778 to 2.527 ns. The trim and
+global-route targets are those of trial 1. The trial was started from the
+control's stitched database with ``make clock-judge FLOW_TREE=copies``.

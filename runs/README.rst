@@ -603,8 +603,8 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - clock margins
    * - trial 1: split tree
-     - trim stage (failed: sweep branches up to 3.341 ns without delay
-       cells)
+     - trim stage, 3.453 ns (failed: sweep branches up to 3.341 ns
+       without delay cells); stopped in close
      - -
      - -
      - -
