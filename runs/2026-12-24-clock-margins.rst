@@ -182,3 +182,18 @@ and the validation stage's in band 3), and its balance target on
 placement parasitics fell from 2.778 to 2.527 ns. The trim and
 global-route targets are those of trial 1. The trial was started from the
 control's stitched database with ``make clock-judge FLOW_TREE=copies``.
+
+At global route (clock tree 80 s, global route 367 s, no overflow) the stage's
+latest branch read 2.823 ns, against 2.988 ns on the control and 3.273 ns
+on trial 1, so its balance aimed at 2.823 ns and added 146 delay cells.
+On those parasitics (``scripts/clock_branches.tcl``) the latest gated
+branch without delay cells was the accumulator's copy in band 1 at
+2.621 ns, the copies' branches had at most 0.597 ns of transition, and the
+largest transition, 0.740 ns, was on the trunk to band 0, an ungated run
+with delay cells behind it. Setup ended the stage at -0.102 ns on its
+own estimate, after the antenna diodes; the route stage repairs again.
+These are the flow's estimates on the global
+router's layers, before the clock guides are lifted; the trial's routed
+and sign-off figures were not reached in this session: it was in detailed
+route when the session's work was landed, and its stages resume from
+their saved databases.

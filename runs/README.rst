@@ -612,6 +612,15 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - -
      - clock margins
+   * - trial 2: gate copies in the far bands
+     - global route (latest branch 2.823 ns); detailed route not finished
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - clock margins
 
 Records
 -------

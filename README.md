@@ -26,7 +26,10 @@ while every other figure of the control build meets release 1.0's (run:
 clock margins). `FLOW_TREE=split` is the first clock trial towards the
 design targets of 2.90 ns of insertion and 0.72 ns of clock transition; it
 is not signed off, and its routed tree left the sweep engine's branches
-at up to 3.341 ns with no delay cell to take out (run: clock margins). A reproduction run of main before the RTL change
+at up to 3.341 ns with no delay cell to take out. `FLOW_TREE=copies`, the
+second trial, gives each clock gate a copy of itself in every other band
+that holds its registers; it has been built through global route only
+(run: clock margins). A reproduction run of main before the RTL change
 (commit ab1075f) rebuilt release 1.0's base byte for byte (run:
 reproduction run).
 
@@ -241,6 +244,11 @@ packages' kept files into `handoff/`, `FINAL_REVISION=drv_eco` with `final` or `
 the stepping's final database or GDS,
 `make route-image` for a picture of the closed layout,
 `make check-clock` for the clock insertion, skew and transition of the tree,
+`FLOW_TREE=split` or `copies` with any target for the clock-tree trials
+(`flow/cts.tcl`), `scripts/clock_branches.tcl` for each clock branch's
+latest arrival with and without delay cells and its transition,
+`scripts/supply_derate.py` for clk insertion and the worst setup at a
+supply lowered by the specification's 3%,
 `make clock-judge` for a clock-tree build's judgement without the rest of sign-off (both revisions through the stepping's ECO, sign-off's timing group and the own clock, ECO-scope and stepping checks),
 `make integration-figures` for the clock port edges and the worst paths
 through the SRAMs that the integration notes give,
