@@ -456,9 +456,12 @@ landing, and rows K1 to K5 faults found in the plan of release 1.1.
        made its branch the latest.
      - high
      - Design targets of 2.90 ns of insertion and 0.72 ns of clock
-       transition, which the own clock check prints; a split tree
-       (``FLOW_TREE=split``) that shares a gate's taps in another band
-       among band buffers in parallel, and a trim target of 2.85 ns.
+       transition, which the own clock check prints, and a trim target of
+       2.85 ns. The control build of the changed netlist missed the cap
+       (3.263 ns). Trial 1 (``FLOW_TREE=split``) shared a gate's taps in
+       another band among band buffers in parallel and missed it too
+       (3.453 ns); trial 2 (``FLOW_TREE=copies``) puts a copy of the gate
+       in that band. Open until trial 2 is routed and judged.
      - run: clock margins
    * - F5
      - The README offered outlines 4.20 and 4.05 as builds, though neither
@@ -498,6 +501,8 @@ landing, and rows K1 to K5 faults found in the plan of release 1.1.
      - A repeater in series on a clock net mends its transition at the
        cost of its branch's insertion.
      - high
-     - The split tree shares a gate's far taps among band buffers in
-       parallel, each within an estimated load of 0.38 pF.
-     - run: clock margins (trial 1)
+     - Trial 1 shared a gate's far taps among band buffers in parallel,
+       each within an estimated load of 0.38 pF; routed, a group still
+       read 0.854 ns and the gate's own net slowed, so trial 2 removes the
+       long gated run with a gate copy in the far band instead.
+     - run: clock margins (trials 1 and 2)
