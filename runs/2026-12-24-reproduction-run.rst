@@ -43,9 +43,23 @@ Result
   densities 17.9% of the kit's limit on met4 and 68.1% on via4. All equal
   the README's figures.
 
-The stepping's part of the run is given below once its ECO and sign-off
-have ended.
+The stepping's part of the run repeated release 1.0's stepping:
+
+- Sign-off's ``rebuilt`` check passed, 9 of 9, the change list among the
+  kept views, so the stepping too is release 1.0's, byte for byte, and
+  ``--record`` left ``runs/signoff.csv`` unchanged.
+- The ECO ended at setup +0.747 ns, hold +0.024 ns at ff_n40C_1v95 and
+  0.741 ns of worst transition at ``clock_tap_124/A``, no net over
+  0.75 ns, as in the release run.
+- Sign-off: 30 checks passed, frozen, equiv, rtl (the same 156 points on
+  random cycles), DRC and IR among them; LVS stopped as on the base, for
+  the same missing ``HOME``, and passed when run again with it set.
+- Own checks: OWN CHECKS PASS. clk insertion 2.938 ns, skew 0.601 ns,
+  clock transition 0.741 ns; 216 cells added, 485 resized and 289 moved,
+  3.04% of the base's instances; 81 hold-fix cells, 0.26% of the cell
+  area; supply wiring unchanged.
 
 Stage times, in seconds, with two other builds running: synthesis 57,
 placement 312, stitch 62, clock tree 88, global route 402, detailed route
-2,029, route 923, trim 3,011, close 2,578.
+2,029, route 923, trim 3,011, close 2,578, stepping ECO 5,196; the
+stepping's DRC check took 1,386. The whole run took from 22:22 to 03:42.

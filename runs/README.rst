@@ -585,7 +585,7 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - 299,984
      - outline 4.20 full run
    * - reproduction run of main before the RTL change (commit ab1075f)
-     - base sign-off (LVS again with a home folder), stepping ECO
+     - both revisions' sign-off (LVS again with a home folder)
      - 0.211
      - 0
      - 0.021
