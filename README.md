@@ -30,7 +30,7 @@ at up to 3.341 ns with no delay cell to take out. `FLOW_TREE=copies`, the
 second trial, gives each clock gate a copy of itself in every other band
 that holds its registers; it has been built through global route only
 (run: clock margins). A reproduction run of main before the RTL change
-(commit ab1075f) rebuilt release 1.0's base byte for byte (run:
+(commit ab1075f) rebuilt both revisions of release 1.0 byte for byte (run:
 reproduction run).
 
 The rest of this README describes release 1.0 unless it names main.
