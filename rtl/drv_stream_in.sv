@@ -88,7 +88,6 @@ module drv_stream_in (
   logic       sof_wait_next;
   logic       end_wait;
   logic       end_wait_next;
-  logic       line_abort_deferred;
 
   // skid buffer
   beat_t      head;
@@ -99,6 +98,17 @@ module drv_stream_in (
   logic       sof_granted;
   logic [4:0] issue_gap;
   logic       issue;
+  logic [1:0] skid_ends;
+  logic       end_issue;
+
+  // aborts held behind frame ends
+  logic [1:0] abort_taken;
+  logic [1:0] abort_held;
+  logic [1:0] aborts;
+  logic [1:0] ends_ahead;
+  logic [1:0] ends_counted;
+  logic [1:0] ends_before;
+  logic       abort_release;
 
   // beat classification
   logic       accept;
@@ -249,15 +259,31 @@ module drv_stream_in (
     end
   end
 
-  // events
+  // frame events
+  // An abort is raised when the frame logic takes the bad beat, while the
+  // end of an earlier frame can still wait in the skid buffer. The abort is
+  // held until every frame end taken before it has been issued, so that pass
+  // control sees the events in frame order. Two aborts of one beat leave in
+  // consecutive cycles.
+  assign end_issue = issue && head.frame_end;
+  assign abort_taken = 2'(abort_by_sof) + 2'(line_abort);
+  assign aborts = abort_held + abort_taken;
+  assign ends_counted = (abort_held != 2'd0) ? ends_ahead : skid_ends;
+  assign ends_before = ends_counted - 2'(end_issue && ends_counted != 2'd0);
+  assign abort_release = aborts != 2'd0 && ends_before == 2'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      skid_ends <= 2'd0;
+      abort_held <= 2'd0;
+      ends_ahead <= 2'd0;
       frame_abort <= 1'b0;
-      line_abort_deferred <= 1'b0;
       beat_dropped <= 1'b0;
     end else begin
-      frame_abort <= abort_by_sof || line_abort || line_abort_deferred;
-      line_abort_deferred <= abort_by_sof && line_abort;
+      skid_ends <= skid_ends + 2'(pixel_accept && incoming.frame_end) - 2'(end_issue);
+      abort_held <= aborts - 2'(abort_release);
+      ends_ahead <= ends_before;
+      frame_abort <= abort_release;
       beat_dropped <= drop;
     end
   end
