@@ -22,13 +22,15 @@ sends it back as the next pass's input, pass 2 in raster order and pass 3 in
 reverse raster order, the last pixel of the last line first. It sends the
 three passes of one frame in order and may start the next frame's pass 1 as
 soon as pass 3 has been sent. The block accepts one beat per cycle except
-during the sum clear (512 cycles after a pass 1 start of frame), the solve
-(at most 47,110 cycles after pass 1), a few cycles at each start of frame,
-and the row spacing of narrow images. A DMA that cannot hold a whole pass
-must still accept every output beat, since the output FIFO reserves room only
-for pixels already in flight.
+during the sum clear (512 cycles after a pass 1 start of frame), the solve (at
+most 47,126 cycles after the last beat of pass 1), a few cycles at each start
+of frame, and the row spacing of narrow images. A DMA that cannot hold a whole
+pass must still accept every output beat, since the output FIFO reserves room
+only for pixels already in flight.
 
-A line flagged in ``m_axis_tuser[3]`` marks data that the DMA should discard.
+A beat flagged in ``m_axis_tuser[3]`` marks data that the DMA should discard.
+Of a short or long line only the last beat is flagged, because the line's
+earlier beats may already have left, and its frame is aborted.
 After an aborted pass 1 the DMA should restart the frame from pass 1, because
 every later pass stays flagged until a pass 1 completes.
 
@@ -46,9 +48,11 @@ Clocks
 ------
 
 ``clk`` (83.3 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other.
-The 16-cycle ready hold after a core reset assumes that ``clk`` is at least
-three times faster than ``ring_clk``. A slower ``clk`` needs a longer hold in
-``drv_regs``.
+``clk`` must be at least three and less than 16/3 times as fast as
+``ring_clk``, which at 83.3 MHz allows a ``ring_clk`` between 15.6 and
+27.8 MHz. The upper limit comes from the 16-cycle ready hold after a core
+reset, which must exceed three ``ring_clk`` periods. A faster ``clk`` or a
+slower ``ring_clk`` needs a longer hold in ``drv_regs``.
 
 Each clock enters at its port and reaches the registers and SRAM clock pins
 through the block's own tree. The top level balances its tree against the

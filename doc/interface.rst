@@ -59,7 +59,7 @@ Ports
      - out
      - 4
      - ``clk``
-     - bit 0 start of frame; bits 2:1 pass; bit 3 flagged line
+     - bit 0 start of frame; bits 2:1 pass; bit 3 flagged beat
    * - ``m_axis_tlast``
      - out
      - 1
@@ -148,9 +148,11 @@ Input checks
    * - beat without start of frame while no frame is active
      - The beat is dropped.
 
-An aborted frame counts once in ``MALFORMED``, and every dropped beat counts
-in ``DROPPED``. After an abort, beats are accepted and dropped until the next
-start of frame, which recovers the block.
+Of a short or long line only the beat named in the table is flagged. The
+line's earlier beats are output unflagged. An aborted frame counts once in
+``MALFORMED``, and every dropped beat counts in ``DROPPED``. After an abort,
+beats are accepted and dropped until the next start of frame, which recovers
+the block.
 
 Pass order
 ~~~~~~~~~~
@@ -171,12 +173,23 @@ Flow control
 * after a pass 1 start of frame has been accepted, while the 512 segment sums
   are cleared (512 cycles);
 * after the last beat of a complete pass 1, until the solve ends (at most
-  47,110 cycles);
+  47,126 cycles);
 * after a start of frame has been accepted, until the previous frame has
   left the pipeline, and for at most four cycles more;
 * at the first beat of every line but the first, until ``max(0, 16 -
   WIDTH)`` idle cycles have passed since the previous line's last beat;
 * while the output FIFO has no room for every pixel in flight.
+
+For a pass 1 start of frame the clear follows the start's own hold. When the
+pipeline is empty, the third beat of a pass 1 frame is accepted 521 cycles
+after its start of frame.
+
+The solve hold is counted from the acceptance of the last beat of pass 1 at
+the port. That beat passes the port register, the frame logic, the skid
+buffer and the pipeline, and 16 cycles later its sums are written and pass
+control has seen the pipeline empty. The solve then takes at most 512 x 92 =
+47,104 cycles and 6 cycles to start and end. The hold therefore lasts at most
+16 + 47,104 + 6 = 47,126 cycles while the output takes every beat.
 
 Every stream input is captured in a register at the port, and the frame
 logic works on the registered beat a cycle later, so each of the holds above
@@ -298,16 +311,18 @@ The node passes every byte to ``ring_out_data`` one ``ring_clk`` cycle later,
 with one exception and one change. A request whose hop count is 0 is for this
 node: it is taken off the ring and nothing of it is passed on. A request with
 any other hop count is passed on with the count one lower. Responses pass
-unchanged. A valid run of fewer than four bytes for this node is dropped, and
-bytes after the fourth of a run are passed on as they are.
+unchanged. A valid run of fewer than four bytes for this node is dropped. Of
+a longer run, the first four bytes are taken as a request and the bytes after
+the fourth are passed on as they are.
 
-The node answers a request that it has taken with a packet of kind 2 or 3,
-hop count 0, the same address, and in bytes 2 and 3 the register's value for
-a successful read, or zero for a write and for an error. It sends the response as soon as the access ends,
-on four consecutive cycles after at least one idle cycle. A byte that arrives
-while the node is sending is lost, with the rest of its run, and so is a
+The node answers a request that it has taken with a packet of kind 2 or 3, hop
+count 0, the same address, and in bytes 2 and 3 the register's value for a
+successful read, or zero for a write and for an error. It sends the response
+as soon as the access ends, on four consecutive cycles after at least one idle
+cycle. A byte on ``ring_in_data`` in a cycle in which ``ring_out_data``
+carries a byte of this node's response is lost, with the rest of its run. A
 request for this node that arrives before the previous access has ended with
-its response.
+its response is lost as well.
 
 The response is an error where:
 
@@ -328,15 +343,18 @@ for the acknowledge. The core acts on a synchronized request once, raises the
 acknowledge with the read data and the error flag held, and lowers it when
 the request falls.
 
-The core also drives a ready level. Ready is low during core reset, for at
-least 16 ``clk`` cycles after the core leaves reset, and until the core has
-seen the request low, so a request that was high when the core left reset is
-never acted on. The 16 cycles exceed three ``ring_clk`` periods, so that the
-node's synchronizer sees ready fall even for the shortest core reset. The node starts an access only while the
-synchronized ready is high and answers an error at once otherwise. While an
-access is in flight the node watches ready too: when ready falls the node
-drops its request and answers an error, and the next access works once ready
-rises again.
+The core also drives a ready level. Ready is low during core reset. It rises
+17 ``clk`` cycles after the core leaves reset, or once the core has seen the
+request low if that is later, so a request that was high when the core left
+reset is never acted on. The hold of at least 16 ``clk`` cycles must exceed
+three ``ring_clk`` periods, so that the node's synchronizer sees ready fall
+even for the shortest core reset. ``clk`` must be at least three and less than
+16/3 times as fast as ``ring_clk`` (at 83.3 MHz, ``ring_clk`` between 15.6 and
+27.8 MHz), and a faster ``clk`` or a slower ``ring_clk`` needs a longer hold.
+The node starts an access only while the synchronized ready is high and
+answers an error at once otherwise. While an access is in flight the node
+watches ready too: when ready falls the node drops its request and answers an
+error, and the next access works once ready rises again.
 
 The outcomes of each reset during an access:
 
@@ -351,8 +369,10 @@ The outcomes of each reset during an access:
      - The access completes in the core, because the held address and data
        have no reset. No response is sent.
    * - ``rst_n`` during an access
-     - The node answers an error. The core's registers hold their reset
-       values, whether or not the write was done before the reset.
+     - The node answers an error, unless the core had completed the access
+       and the node had seen its acknowledge fall before the reset, in which
+       case the response stands. Either way the core's registers hold their
+       reset values.
    * - an access in the first cycle after either reset ends
      - It is answered with an error while the core is not ready, and served
        normally once the core is ready.
@@ -450,14 +470,20 @@ Counters saturate at 0xFFFF. A write of any value clears a counter. A read
 returns the value before any count in the same cycle. A count in the same
 cycle as a clearing write is kept, so the counter then reads 1.
 
+``STATUS`` and the counters follow the frame logic, some cycles after the
+port and later where the output FIFO holds the input back. Bits that one
+event changes may change in different cycles.
+
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer of their own clock, so a reset ends on the second rising edge
-of its clock after its port rises. No port accepts a transfer before the
-reset behind it has ended, and ring bytes that arrive earlier are ignored. In
-``test_mode`` the synchronizers pass the reset ports straight through.
+synchronizer of their own clock, so a reset ends on the second rising edge of
+its clock after its port rises. No port accepts a transfer before the reset
+behind it has ended, and ring bytes that arrive earlier are ignored. The first
+ring byte that counts is the one sampled on the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises. In ``test_mode`` the synchronizers
+pass the reset ports straight through.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +498,7 @@ reset behind it has ended, and ring bytes that arrive earlier are ignored. In
    * - ``ring_rst_n``
      - ``ring_out_valid`` low, ring bytes ignored, node idle. A response that
        was being sent is cut short. The streams run on, with the current
-       settings.
+       settings. ``ring_clk`` may stop while ``ring_rst_n`` is low.
 
 Shared resources
 ----------------
