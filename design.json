@@ -44,6 +44,7 @@
       "+test=registers",
       "+test=narrow",
       "+test=order",
+      "+test=frame_order",
       "+test=ring"
     ]
   },

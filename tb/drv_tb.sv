@@ -1480,6 +1480,98 @@ module drv_tb;
     check_idle();
   endtask
 
+  // flagged output beats, counted at the port
+  int flagged_beats = 0;
+
+  always @(posedge clk)
+    if (checks_on && rst_n && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tuser[3] === 1'b1)
+      flagged_beats++;
+
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] value, input string when);
+    int kind;
+    logic [15:0] data;
+    reg_read(address, kind, data);
+    if (kind == KIND_RESPONSE && data !== value)
+      fail($sformatf("register 0x%02h reads %04h %s, expected %04h", address, data, when, value));
+  endtask
+
+  task automatic expect_flagged(input int since, input int count, input string what);
+    if (flagged_beats - since != count)
+      fail($sformatf("%s: %0d output beats flagged, expected %0d", what, flagged_beats - since, count));
+  endtask
+
+  // A solved pass 1 and a complete pass 2, then in the cycle after the last pass 2 beat is accepted a start of
+  // frame whose first beat is already a bad line end: long at width 1, short otherwise. The end of pass 2 can
+  // still wait inside the block behind the row spacing or for output room, and the abort must not overtake it.
+  task automatic abort_after_pass2(input int width, input int height, input int bad_pass, input int held_cycles);
+    string what = $sformatf("width %0d height %0d, pass %0d aborted after pass 2", width, height, bad_pass + 1);
+    int flagged_before;
+    int saved_sink_mode = sink_mode;
+    set_geometry(width, height);
+    reg_write(ADDR_FRAMES, 16'h0000);
+    reg_write(ADDR_MALFORMED, 16'h0000);
+    make_random_words(width * height);
+
+    // solved pass 1
+    send_frame(0, width, height, SOURCE_RANDOM);
+    check_idle();
+    expect_register(ADDR_STATUS, 16'h0003, {"after pass 1, ", what});
+
+    // pass 2 and the bad start of frame, the output held from the first pass 2 beat where asked
+    if (held_cycles > 0) begin
+      @(posedge clk);
+      sink_mode = 2;
+      burst_left = held_cycles;
+    end
+    flagged_before = flagged_beats;
+    fork
+      begin
+        send_frame(1, width, height, SOURCE_PASS1);
+        send_beat(random_words[0], {2'(bad_pass), 1'b1}, width == 1 ? 1'b0 : 1'b1);
+        dma_idle();
+      end
+      if (held_cycles > 0) begin
+        wait (burst_left == 0);
+        sink_mode = saved_sink_mode;
+      end
+    join
+    check_idle();
+    expect_flagged(flagged_before, 1, {"pass 2 and the bad beat, ", what});
+    expect_register(ADDR_MALFORMED, 16'h0001, {"after the bad beat, ", what});
+    expect_register(ADDR_STATUS, 16'h0001, {"after the bad beat, ", what});
+
+    // complete pass 3, flagged throughout and not counted
+    flagged_before = flagged_beats;
+    send_frame(2, width, height, SOURCE_RANDOM);
+    check_idle();
+    expect_flagged(flagged_before, width * height, {"pass 3, ", what});
+    expect_register(ADDR_FRAMES, 16'h0000, {"after pass 3, ", what});
+    expect_register(ADDR_STATUS, 16'h0001, {"after pass 3, ", what});
+  endtask
+
+  task automatic test_frame_order();
+    int width;
+    int height;
+    dma_abort = 0;
+
+    // width 1: pass 3 long line, then pass 2 long line, on the start beat
+    abort_after_pass2(1, 2, 2, 0);
+    abort_after_pass2(1, 2, 1, 0);
+
+    // width 13 with the output held for 300 cycles: pass 3 short line on the start beat
+    abort_after_pass2(13, 1, 2, 300);
+
+    // random output stalls, a fresh draw of m_axis_tready each cycle
+    sink_mode = 1;
+    for (int run = 0; run < 8; run++) begin
+      width = 9 + test_below(38);
+      height = 1 + test_below(2);
+      ready_percent = 20 + test_below(70);
+      abort_after_pass2(width, height, 2 - run % 2, 0);
+    end
+    sink_mode = 0;
+  endtask
+
   task automatic pulse_core_reset(input int low_cycles);
     #2.9;
     rst_n = 1'b0;
@@ -2020,6 +2112,7 @@ module drv_tb;
       "registers": test_registers();
       "narrow": test_narrow();
       "order": test_order();
+      "frame_order": test_frame_order();
       "ring": test_ring();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
