@@ -98,6 +98,15 @@ Testbench runs
      - widths 1, 2, 16 and 64, back to back and with source pauses
    * - ``test=order``
      - passes out of order and repeated
+   * - ``test=frame_order``
+     - a start of frame that is already a bad line end, presented in the
+       cycle after a complete pass 2, while that pass's last beat can still
+       wait behind the row spacing or for output room: at width 1, at width
+       13 with the output held for 300 cycles, and eight runs at widths 9 to
+       46 with random output stalls. The following complete pass 3 must be
+       flagged on every beat, ``STATUS`` must read 0x01 and ``FRAMES`` 0.
+       The random runs reach the race in about one run in eight, so the
+       fixed cases are the ones that catch it.
    * - ``test=ring``
      - pass-through, hop count, short and long runs, a request during an
        access, and eight packets for other nodes behind a read, which pass
