@@ -624,7 +624,7 @@ Supply derating
 The block is timed at the slow corner's nominal 1.60 V. The specification's
 3% of static drop is shared: the block keeps 0.5% and the top level 2.5%,
 so a cell of the block may see 1.552 V at the slow corner. On the control
-build of release 1.1 (the changed stream output with release 1.0's clock
+build of the clock margins record (the changed stream output with release 1.0's clock
 tree; run: clock margins), ``scripts/supply_derate.py`` timed the final
 database with sign-off's slow extraction at the kit's ss_100C_1v60 and
 ss_100C_1v40 cell views and interpolated linearly to 1.552 V. The SRAMs

@@ -224,13 +224,12 @@ cause of the pairing was not traced further than that list.
 The stream output now holds only bits 50:0 in its store and output
 register and drives bits 63:51 as 0, and the structure check lists those
 13 constant outputs. On the synthesized netlist of the changed RTL the
-check proved every point with no random runs; on the control build's final
-netlist it proved 80 of 80 outputs, 4,714 of 4,714 registers' next states,
-4,651 registers' clocks and edges and their resets and sets, and 515 of
-515 macro inputs, again with no random runs and an empty ``points.txt``
-(run: clock margins, control). The locked bench, coverage and mutants
-passed on the changed RTL (15 of 15 bench items, coverage 3 of 3, mutants
-2 of 2 with the three survivors below).
+check proved every point with no random runs. On the final netlists of
+both revisions of the present RTL it proves 80 of 80 outputs, 4,719 of 4,719
+registers' next states, 4,656 registers' clocks and edges and their resets
+and sets, and 515 of 515 macro inputs, with no random runs (run: frame-order
+run). The bench (16 of 16 items), coverage (3 of 3) and mutants (2 of 2,
+with the three survivors below) pass on the present RTL in the same run.
 
 Coverage over the bench runs is 99.71% of lines and 99.18% of branches, and
 runs in CI. The lines not reached are two default arms of state machines for

@@ -621,6 +621,16 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - -
      - -
      - clock margins
+   * - frame order: stream input fix, main's default settings
+     - both revisions' sign-off (base open on die area; own clock check
+       pending: clk insertion 3.102 ns, skew 0.756 ns)
+     - 0.407
+     - 0
+     - 0.048
+     - 0
+     - clean
+     - 293,683
+     - frame-order run
 
 Records
 -------
@@ -655,3 +665,4 @@ Records
    2026-12-23-outline-4.20-full-run
    2026-12-24-reproduction-run
    2026-12-24-clock-margins
+   2026-12-24-frame-order-run

@@ -10,98 +10,86 @@ per cycle at 83.3 MHz. Settings and status are reached over an 8-bit register
 ring on its own 20 MHz clock. The block is one flat sky130hd design, `drv_top`,
 with ten OpenRAM SRAM macros.
 
-![Routed block](runs/images/release-run.png)
+![Routed block of main](runs/images/frame-order-run.png)
 
-Release 1.0 delivers both revisions (release notes: [Release 1.0](doc/release.rst)),
-and stays the release: it is rebuilt from its commit 3d49f3f, whose
-limits files hold the 3% drop bar of their day, so that its sign-off
-against the present lock fails the lock check. Main has
-moved on towards release 1.1 and does not build release 1.0. Its RTL holds
-one change, with which sign-off's `rtl` check proves every compare point
-(design review row F3), and the locked limits now hold the block's 0.5%
-share of the static drop on each rail. With release 1.0's clock-tree
-settings, which main still builds by default, that netlist misses the clk
-insertion cap on both revisions: 3.263 ns and 3.248 ns against 3.0 ns,
-while every other figure of the control build meets release 1.0's (run:
-clock margins). `FLOW_TREE=split` is the first clock trial towards the
-design targets of 2.90 ns of insertion and 0.72 ns of clock transition; it
-is not signed off, and its routed tree left the sweep engine's branches
-at up to 3.341 ns with no delay cell to take out. `FLOW_TREE=copies`, the
-second trial, gives each clock gate a copy of itself in every other band
-that holds its registers; it has been built through global route only
-(run: clock margins). A reproduction run of main before the RTL change
-(commit ab1075f) rebuilt both revisions of release 1.0 byte for byte (run:
-reproduction run).
+Release 1.0 delivers both revisions (release notes: [Release 1.0](doc/release.rst))
+and stays the release. It is rebuilt from its commit 3d49f3f, whose limits
+files hold the 3% drop bar of their day, so that its sign-off against the
+present lock fails the lock check. The integration notes give release
+1.0's figures.
 
-The rest of this README describes release 1.0 unless it names main.
-The stepping revision `drv_eco` is signed off. The base revision `drv` is
-not, since its die is over the area goal. `make signoff` builds every stage
-from synthesis to the final database, the GDS and the hand-off package,
-runs the sign-off command on all of it in both modes and the project's own
-checks, then applies the stepping ECO to that database and signs the
-stepping off the same way. In the release run, one such run from a clean
-checkout with an empty build folder (run: release run; flow of commit
-00b6a23), the base ended in SIGNOFF OPEN, with every sign-off check passed,
-setup, hold, slew, antennas, DRC and LVS among them, and only the die-area
-goal open. Its own checks pass apart from the utilization, which the same
-outline limits. The ten SRAMs obstruct met1 to met4 and fill three quarters
-of the goal's die, and no outline at or under 3.95 mm2 routed without
-overflow in four arrangements (run: outline study). The stepping ended in
-SIGNOFF PASS, and its own checks pass. The utilization and the die area
+Main builds a later design on release 1.0's outline, power grid and macro
+placement. Its RTL holds two changes since release 1.0, each with its
+reason under RTL freeze, and the locked limits hold the block's 0.5% share
+of the static drop on each rail. In main's last full run (run: frame-order
+run; the layout above), `make signoff` ended in SIGNOFF OPEN for the base,
+with every check passed but the die-area goal, and in SIGNOFF PASS for the
+stepping. Sign-off's `rtl` check proved every compare point on both. The
+own clock check misses two caps on both revisions with release 1.0's
+clock-tree settings, which main builds by default: clk insertion 3.102 ns
+on the base and 3.123 ns on the stepping against 3.0 ns, and skew 0.756 ns
+and 0.785 ns against 0.7 ns. Both misses stand in `signoff/pending`, so
+main is not signed off. The trim stage's repeaters on the long trunk and
+band nets leave the sweep engine's plane registers the latest, with no
+delay cell left on their branch to take out.
+
+`FLOW_TREE=split` and `FLOW_TREE=copies` are clock-tree trials towards
+design targets of 2.90 ns of insertion and 0.72 ns of clock transition.
+Neither is signed off. The split tree's routed branches of the sweep engine
+reached 3.341 ns with no delay cell to take out, and the gate copies have
+been built through global route only (run: clock margins).
+
+`make signoff` builds every stage from synthesis to the final database, the
+GDS and the hand-off package, runs the sign-off command on all of it in
+both modes and the project's own checks, then applies the stepping ECO to
+that database and signs the stepping off the same way. The ten SRAMs
+obstruct met1 to met4 and fill three quarters of the die-area goal, and no
+outline at or under 3.95 mm2 routed without overflow in four arrangements
+(run: outline study). An area recovery after release 1.0 planned the gaps,
+bands and power grid by their traffic, and its best outline, 4,207,736 um2,
+routed clean in one full run with 3.174 ns of clock insertion against
+3.0 ns (runs: area-recovery trials, outline 4.20 full run). The flow
+therefore builds release 1.0's outline. `FLOW_OUTLINE=4.20` or `4.05`
+builds the smaller ones, and neither is signed off: 4.20's only full run
+failed the own clock check's insertion cap and sign-off's `rebuilt` check,
+and 4.05 has not been detailed-routed. The utilization and the die area
 stand in `signoff/pending` with their figures.
-
-An area recovery after release 1.0 planned the gaps, bands and power grid
-by their traffic and tried smaller dies through global route (run:
-area-recovery trials). Its best outline, 4,207,736 um2, routed clean in one
-full run, but its clock insertion reached 3.174 ns against 3.0 ns (run:
-outline 4.20 full run). After four rounds the recovery stopped, so the flow
-still builds release 1.0's outline; `FLOW_OUTLINE=4.20` or `4.05` builds
-the smaller ones. Neither is signed off: 4.20's only full run failed the
-own clock check's insertion cap and sign-off's `rebuilt` check, and 4.05
-has not been detailed-routed. The recovery changed release 1.0's flow only in settings
-that its outline does not read; its control run repeated the release run's
-global-route stage exactly. Sign-off and the own checks were then run again
-on the release run's build with the present configurations and scripts,
-without rebuilding the layout: `SIGNOFF OPEN drv (not signed off): 30
-passed; open: goals; not applicable: frozen, levels, faults` and `SIGNOFF
-PASS drv_eco: 32 passed; not applicable: levels, faults`, with every own
-check passing on both, the new `grid_current` among them,
-apart from the base's pending utilization. No full `make signoff` of the
-present commit was run.
 
 ## Targets and results
 
 Figures from sign-off are on extracted parasitics; the flow's are on its
 own estimates. Timing through the SRAMs rests on their typical-only views,
 and power and IR drop on the SRAMs' Liberty power: those are estimates.
-Every figure is from the release run (flow of commit 00b6a23), apart from
-the die areas of the outline study and the outline 4.20 full run.
+The figures of main are from the frame-order run and those of release 1.0
+from its release run (flow of commit 00b6a23), apart from the die areas of
+the outline study and the outline 4.20 full run.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,616 cycles (bench `test=workload`) |
-| Size | about 24,500 cells planned, at most 49,000 | 25,022 cells synthesized, 23,841 logic cells at sign-off; 32,558 placed cells (fill, taps and decap aside, diodes included) |
-| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.211 ns (sign-off, functional mode); shift mode +15.446 ns |
-| Hold, every corner and mode | met | +0.021 ns at ff_n40C_1v95, +0.247 ns at ss_100C_1v60 (sign-off) |
-| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) |
-| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 2.952 ns, 0.597 ns over every flop and SRAM clock pin (own check, extracted); ring_clk 1.177 ns, 0.010 ns |
-| Clock transition | 0.75 ns | 0.727 ns at most (own check); clock pins at most 139.1 ps at tt (sign-off) |
-| Max transition | 1.5 ns | no pin over at any corner (sign-off) |
-| Utilization by the plan's definition | 45% routed | 19.9% |
-| Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, aspect 1.29 |
-| Die area | at most 3,470,000 um2 | 4,386,089 um2; 4,207,736 um2 routed clean with 3.174 ns of clock insertion (outline 4.20 full run) |
-| Global route | no overflow | 0 in the global-route stage |
-| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) |
-| Antennas | none | none (sign-off) |
-| DRC, LVS | clean | clean (sign-off) |
-| Power, workload at typical | stated | 66.9 mW, 41.8 mW of it in the SRAMs (estimate) |
-| Static IR drop | 3% per rail, of which the block keeps 0.5% | 0.23% (4.14 mV), estimate |
-| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the final netlists of both revisions |
-| Clock gating | gates with a test enable | 12 `sdlclkp` gates, test enable on `scan_en` |
-| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database |
-| Coverage | 90% of lines and branches | 99.35% and 98.80% |
-| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) |
-| Stepping ECO scope | under 4% of instances | 0.90% on the routed base (276 nets over 0.75 ns, 16 hold endpoints under 60 ps at ff) |
+| Target | Specification | Main | Release 1.0 |
+|---|---|---|---|
+| Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,616 cycles (bench `test=workload`) | 951,616 cycles |
+| Size | about 24,500 cells planned, at most 49,000 | 24,629 cells synthesized, 23,454 logic cells at sign-off; 32,095 placed cells (fill, taps and decap aside, diodes included) | 25,022, 23,841 and 32,558 |
+| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.407 ns (sign-off, functional mode); shift mode +15.184 ns | +0.211 ns; +15.446 ns |
+| Hold, every corner and mode | met | +0.048 ns at ff_n40C_1v95, +0.349 ns at ss_100C_1v60 (sign-off) | +0.021 ns, +0.247 ns |
+| Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | met |
+| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.102 ns and 0.756 ns over every flop and SRAM clock pin (own check, extracted): both missed; ring_clk 1.208 ns, 0.007 ns | clk 2.952 ns, 0.597 ns; ring_clk 1.177 ns, 0.010 ns |
+| Clock transition | 0.75 ns | 0.585 ns at most (own check); clock pins at most 134.0 ps at tt (sign-off) | 0.727 ns; 139.1 ps |
+| Max transition | 1.5 ns | no pin over at any corner (sign-off) | no pin over |
+| Utilization by the plan's definition | 45% routed | 19.4% | 19.9% |
+| Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, aspect 1.29 | the same |
+| Die area | at most 3,470,000 um2 | 4,386,089 um2; 4,207,736 um2 routed clean with 3.174 ns of clock insertion (outline 4.20 full run) | 4,386,089 um2 |
+| Global route | no overflow | 0 in the global-route stage | 0 |
+| Detailed route, met1 to met4 | no violation | 0 router violations, no open or short (sign-off) | the same |
+| Antennas | none | none (sign-off) | none |
+| DRC, LVS | clean | clean (sign-off) | clean |
+| Power, workload at typical | stated | 66.3 mW, 41.8 mW of it in the SRAMs (estimate) | 66.9 mW, 41.8 mW |
+| Static IR drop | 3% per rail, of which the block keeps 0.5% | 0.224% (4.04 mV) on `VSS`, 0.221% on `VDD`, estimate | 0.230% (4.14 mV) |
+| Full scan | every flop on a chain, 9 chains | 9 chains; shift simulation passes on the final netlists of both revisions | the same |
+| Clock gating | gates with a test enable | 12 `sdlclkp` gates, test enable on `scan_en` | the same |
+| Pins, layers, macro orientation | as the floorplan states | held by `scripts/check_floorplan.tcl` on the routed database | the same |
+| Equivalence of the final netlists with the RTL | proved | every point proved on both revisions (sign-off `rtl`) | 156 of 15,248 points on random cycles |
+| Coverage | 90% of lines and branches | 99.35% and 98.80% | 99.35% and 98.80% |
+| Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | 100% and 85% |
+| Stepping ECO scope | under 4% of instances | 0.76% on the routed base (241 nets over 0.75 ns, 4 hold endpoints under 60 ps at ff) | 0.90% |
 
 ## RTL freeze
 
@@ -112,8 +100,11 @@ the bench and the four-state reset check cover. A second followed for
 release 1.1, with its reason from sign-off's `rtl` check: the stream
 output holds only result bits 50:0 and drives bits 63:51 as 0, which every
 pass's output format gives, so that no register holds a bit that only an
-invariant keeps at 0 (design review row F3). Later RTL changes need a
-reason from a report, a review or a failing test.
+invariant keeps at 0 (design review row F3). A third followed with its
+reason from the bench run `test=frame_order`: the stream input holds an
+abort until every frame end taken before it has left its skid buffer, so
+that pass control sees frame events in frame order (run: frame-order run).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 In the release run the standard cells and taps took 327,778 um2 (53,927
 cells, of them 21,379 taps, fill and decap excluded). At 45% utilization
@@ -137,34 +128,35 @@ corridor of the base net that held most of its pins. It then extracts its
 own routed block with sign-off's rules and, in up to four rounds, gives
 each driver of a net over 0.70 ns the strongest cell of its kind or a
 `buf_16` halfway along the net's route, and routes those nets again. In
-the release run it left no net over 0.75 ns after four such rounds
-(worst 0.741 ns on its own extraction, on a clock net). Its sign-off ended in SIGNOFF PASS
-with 31 checks passed, equivalence with the RTL, the frozen items, setup,
-hold with 60 ps, slew and capacitance at the 0.75 ns cap, DRC and LVS
-among them, and its own checks pass: 3.04% of the base's instances
-changed, hold-fix cells at 0.26% of the cell area, the supply wiring and
-macros equal to the base's, and the base's clock tree at 2.938 ns of
-insertion, 0.601 ns of skew and 0.741 ns of clock transition on the
-stepping's extraction (run: release run). The stepping's package lists
-every cell that the ECO added, resized or moved
-(`handoff/drv_eco/drv_eco_changes.csv`).
+main's last full run it left no net over 0.75 ns after four such rounds
+(worst 0.706 ns on its own extraction, at an antenna diode's pin). Its
+sign-off ended in SIGNOFF PASS with 31 checks passed, equivalence with the
+RTL, the frozen items, setup, hold with 60 ps, slew and capacitance at the
+0.75 ns cap, DRC and LVS among them. Its own checks pass apart from the
+pending clock check: 2.95% of the base's instances changed, hold-fix cells
+at 0.30% of the cell area, the supply wiring and macros equal to the
+base's, and the base's clock tree at 3.123 ns of insertion, 0.785 ns of
+skew and 0.586 ns of clock transition on the stepping's extraction (run:
+frame-order run). The stepping's package lists every cell that the ECO
+added, resized or moved (`handoff/drv_eco/drv_eco_changes.csv`).
 
 | Figure | Base at the stepping's limits | Stepping |
 |---|---|---|
-| Setup WNS / TNS, func, ss | +0.211 / 0 ns | +0.747 / 0 ns |
-| Setup WNS / TNS, shift, ss | +15.446 / 0 ns | +14.809 / 0 ns |
-| Hold WNS at ss, 60 ps | +0.230 ns | +0.242 ns |
-| Hold WNS at ff, 60 ps | +0.001 ns | +0.024 ns |
-| Largest transition at ss | 1.379 ns | 0.697 ns at a signal pin (sign-off); 0.741 ns on a clock net (own check) |
-| Nets over 0.75 ns at ss | 276 | 0 |
-| Cells added / resized / moved | | 216 / 485 / 289 (3.04% of 32,558), and 60 antenna diodes |
-| Hold-fix cells, share of cell area | | 0.26% |
+| Setup WNS / TNS, func, ss | +0.407 / 0 ns | +0.752 / 0 ns |
+| Setup WNS / TNS, shift, ss | +15.184 / 0 ns | +15.058 / 0 ns |
+| Hold WNS at ss, 60 ps | +0.329 ns | +0.334 ns |
+| Hold WNS at ff, 60 ps | +0.028 ns | +0.027 ns |
+| Largest transition at ss | 1.243 ns | 0.697 ns at a signal pin (sign-off); 0.586 ns on a clock net (own check) |
+| Nets over 0.75 ns at ss | 241 | 0 |
+| Cells added / resized / moved | | 219 / 457 / 271 (2.95% of 32,095), and 89 antenna diodes |
+| Hold-fix cells, share of cell area | | 0.30% |
 
 The base's setup figures are from its sign-off, its hold and transition
 figures from the ECO's timing of the base on its own extraction with 60
 ps of hold uncertainty, and the stepping's from its sign-off. The changed
 cells are the own check's count against the base. Every figure of this
-section is from the release run (flow of commit 00b6a23).
+section is from the frame-order run. Release 1.0's stepping changed 3.04%
+of its base's instances, with hold-fix cells at 0.26% (release notes).
 
 ## Release
 
@@ -186,7 +178,8 @@ among them, which compares the figures with `runs/signoff.csv`.
 The hand-off package of each revision is in `build/package/` after
 `make signoff`; its abstract, timing models, constraints, change list and
 manifest are kept under `handoff/`, and sign-off's rebuilt check holds
-them equal to the build. The netlists, GDS and SPEF are listed in the
+them equal to the build. The kept files on main are those of main's build
+(run: frame-order run), and release 1.0's are those of its commit. The netlists, GDS and SPEF are listed in the
 manifests with their sizes and SHA-256 digests and are rebuilt by
 `make signoff`, since the repository keeps no netlist, layout or
 parasitics.
@@ -217,7 +210,7 @@ It then runs the stepping ECO (`make eco`) on that layout, builds the
 stepping's package in `build/package/drv_eco/`, and runs
 `signoff run signoff/drv_eco.toml` and the stepping's own checks. In the
 release run on eight threads it took 6,793 s (1 h 53 min) from a clean checkout:
-synthesis to the base's package 3,358 s, of which detailed route, route, clock trim and close took 2,816 s and the views 98 s; the base's sign-off 538 s; the stepping ECO 2,084 s, its views 105 s and its sign-off 558 s. It runs outside continuous integration.
+synthesis to the base's package 3,358 s, of which detailed route, route, clock trim and close took 2,816 s and the views 98 s; the base's sign-off 538 s; the stepping ECO 2,084 s, its views 105 s and its sign-off 558 s. In the frame-order run on main, `make handoff` took 1 h 42 min for both revisions and the sign-off of both with their own checks 46 min. It runs outside continuous integration.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 sign-off's `record` check compares with, after a change that moves the
 figures. `FLOW_OUTLINE=NAME` builds another outline of `flow/common.tcl` in
