@@ -354,17 +354,27 @@ proc merged_span {inst} {
 # drivers with the cells' wires: in a trial of the ninth pass the second
 # round of three ended later than the first (3.148 against 3.057 ns) and
 # the third at 2.958 ns.
+#
+# The floor holds the skew as well. It is at least the latest sink that the
+# round can reach less the skew target, so the selection is made again with
+# a higher floor until it is, and the floor test takes each delay out in
+# full. With a fixed floor of 2.35 ns and 0.6 of the delay, the frame-order
+# run took the band trunk's and a segment SRAM's delay cells out while the
+# sweep engine's plane registers stayed at 3.077 ns with none left, and
+# that SRAM's clock pin fell to 2.344 ns, 0.85 of the delays taken out
+# (skew 0.733 ns; run: frame-order run).
 set gain 0.6
+set target_skew 0.65
 set removed_count 0
 for {set round 1} {$round <= 5} {incr round} {
     set sinks [clock_sinks]
-    set arrivals {}
+    set measured {}
     set under [dict create]
     set delays [dict create]
     set index 0
     foreach sink $sinks {
         lassign $sink iterm arrival path
-        lappend arrivals $arrival
+        lappend measured $arrival
         foreach step $path {
             lassign $step inst delay
             if {[regexp {^clock_(delay|rebalance)_[0-9]+$} [$inst getName]]} {
@@ -374,60 +384,69 @@ for {set round 1} {$round <= 5} {incr round} {
         }
         incr index
     }
-    set removed {}
-    while {1} {
-        set latest -1
-        set latest_arrival 0.0
-        for {set i 0} {$i < [llength $arrivals]} {incr i} {
-            if {[lindex $arrivals $i] > $latest_arrival} {
-                set latest $i
-                set latest_arrival [lindex $arrivals $i]
+    set floor $floor_insertion
+    for {set selection 1} {$selection <= 10} {incr selection} {
+        set arrivals $measured
+        set lows $measured
+        set removed {}
+        set stuck ""
+        while {1} {
+            set latest -1
+            set latest_arrival 0.0
+            for {set i 0} {$i < [llength $arrivals]} {incr i} {
+                if {[lindex $arrivals $i] > $latest_arrival} {
+                    set latest $i
+                    set latest_arrival [lindex $arrivals $i]
+                }
+            }
+            if {$latest_arrival <= $target_insertion} {
+                break
+            }
+            set best ""
+            set best_delay 0.0
+            foreach step [lindex $sinks $latest 2] {
+                set inst [lindex $step 0]
+                if {![dict exists $delays $inst] || [lsearch -exact $removed $inst] >= 0} {
+                    continue
+                }
+                set delay [dict get $delays $inst]
+                if {[merged_span $inst] > $merged_span && [output_span $inst] > $output_span} {
+                    continue
+                }
+                set lowest 1e9
+                foreach i [dict get $under $inst] {
+                    set lowest [expr {min($lowest, [lindex $lows $i])}]
+                }
+                if {$lowest - $delay >= $floor && $delay > $best_delay} {
+                    set best $inst
+                    set best_delay $delay
+                }
+            }
+            if {$best eq ""} {
+                set stuck [format "%s at %.3f ns" [[[lindex $sinks $latest 0] getInst] getName] $latest_arrival]
+                break
+            }
+            lappend removed $best
+            foreach i [dict get $under $best] {
+                lset arrivals $i [expr {[lindex $arrivals $i] - $gain * $best_delay}]
+                lset lows $i [expr {[lindex $lows $i] - $best_delay}]
             }
         }
-        if {$latest_arrival <= $target_insertion} {
+        set reached [tcl::mathfunc::max {*}$arrivals]
+        if {$reached - $target_skew <= $floor + 1e-6} {
             break
         }
-        set best ""
-        set best_delay 0.0
-        foreach step [lindex $sinks $latest 2] {
-            set inst [lindex $step 0]
-            if {![dict exists $delays $inst] || [lsearch -exact $removed $inst] >= 0} {
-                continue
-            }
-            set delay [dict get $delays $inst]
-            if {[merged_span $inst] > $merged_span && [output_span $inst] > $output_span} {
-                continue
-            }
-            set lowest 1e9
-            foreach i [dict get $under $inst] {
-                set lowest [expr {min($lowest, [lindex $arrivals $i])}]
-            }
-            if {$lowest - $delay >= $floor_insertion && $delay > $best_delay} {
-                set best $inst
-                set best_delay $delay
-            }
-        }
-        if {$best eq ""} {
-            puts [format "trim: round %d, %s at %.3f ns has no delay cell left to take out" \
-                $round [[[lindex $sinks $latest 0] getInst] getName] $latest_arrival]
-            break
-        }
-        lappend removed $best
-        foreach i [dict get $under $best] {
-            lset arrivals $i [expr {[lindex $arrivals $i] - $gain * $best_delay}]
-        }
+        set floor [expr {$reached - $target_skew}]
+    }
+    if {$stuck ne ""} {
+        puts [format "trim: round %d, %s has no delay cell left to take out above the floor of %.3f ns" \
+            $round $stuck $floor]
     }
     if {[llength $removed] == 0} {
         break
     }
-    set latest 0.0
-    set earliest 1e9
-    foreach arrival $arrivals {
-        set latest [expr {max($latest, $arrival)}]
-        set earliest [expr {min($earliest, $arrival)}]
-    }
-    puts [format "trim: round %d, %d delay cells out, estimated clk sinks from %.3f to %.3f ns" \
-        $round [llength $removed] $earliest $latest]
+    puts [format "trim: round %d, %d delay cells out, estimated clk sinks from %.3f to %.3f ns, none under %.3f ns" \
+        $round [llength $removed] [tcl::mathfunc::min {*}$arrivals] $reached [tcl::mathfunc::min {*}$lows]]
 
     # each delay cell's loads join its input net, and the cell and its
     # output net go
