@@ -835,12 +835,21 @@ for {set check 1} {$check <= $check_rounds} {incr check} {
         }
         lassign [lindex $result 0] x y
         set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
-        # a held driver, such as a port's buffer, takes no repeater
-        # behind it (RSZ-3003), and its net stays in the report
+        # a held driver, such as a port's buffer, refuses a repeater behind
+        # it (RSZ-3003), so the repeater goes in front of the loads instead.
+        # On the skew-floor run's stepping, scan_in[1]'s port buffer drove
+        # a chain's first flop 640 um away and eleven antenna diodes at
+        # 0.763 ns with no repeater (run: skew-floor run).
         if {[catch {insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
                 -buffer_name check_${check}_repeater_$repeaters -net_name check_${check}_repeater_${repeaters}_net} message]} {
-            puts "eco: check $check, no repeater on $name: $message"
-            continue
+            set load_pins [lmap load $loads {get_pins -of_objects [get_cells [[$load getInst] getName]] \
+                -filter "lib_pin_name == [[$load getMTerm] getName]"}]
+            if {[catch {insert_buffer -load_pins $load_pins -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
+                    -buffer_name check_${check}_repeater_$repeaters -net_name check_${check}_repeater_${repeaters}_net} message]} {
+                puts "eco: check $check, no repeater on $name: $message"
+                continue
+            }
+            puts "eco: check $check, repeater in front of the loads of $name"
         }
         incr repeaters
     }
