@@ -809,6 +809,28 @@ for {set check 1} {$check <= $check_rounds} {incr check} {
     # session for the cell swaps below (EST-0104 otherwise)
     repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
     lassign [upsize_drivers $over] upsized left
+    # an upsized driver loads the nets into it, and a weak cell there breaks
+    # the limit at once, so those nets are taken in the same round, up to
+    # three stages back. On the skew-floor run's stepping the last round
+    # made _0809_ a nand2_8 behind an o21ai_0, whose net _0087_ reached
+    # 1.116 ns at sign-off (run: skew-floor run).
+    set checked $over
+    for {set stage 1} {$stage <= 3} {incr stage} {
+        set loaded {}
+        foreach name [report_transitions] {
+            if {$name ni $checked} {
+                lappend loaded $name
+            }
+        }
+        if {[llength $loaded] == 0} {
+            break
+        }
+        lappend checked {*}$loaded
+        lassign [upsize_drivers $loaded] loaded_upsized loaded_left
+        puts "eco: check $check, stage $stage back, [llength $loaded] nets newly over, $loaded_upsized drivers upsized"
+        incr upsized $loaded_upsized
+        lappend left {*}$loaded_left
+    }
     puts "eco: check $check, $upsized drivers upsized, [llength $left] nets left with no stronger driver: [join $left {, }]"
     # a net whose driver is held or already the strongest of its kind
     # gets a buf_16 halfway along its route to its farthest load
