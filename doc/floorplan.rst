@@ -913,7 +913,13 @@ repeater adds a whole stage to its branch. The repeaters make their
 branches later, so the stage
 then takes delay cells out of the latest branches, in up to five rounds,
 until no sink is later than 2.95 ns or the latest has no delay cell left
-whose removal keeps its sinks at 2.35 ns or later. A delay cell stays
+whose removal keeps its sinks at the floor or later. The floor is 2.35 ns,
+or the latest sink that the round can reach less 0.65 ns where that is
+higher, which keeps the skew 50 ps under its cap. Each removal is taken to
+make the sinks behind it earlier by 0.6 of the cell's delay when the
+latest sink is estimated, and by the whole delay when the floor is tested,
+since a segment SRAM's clock pin once moved by 0.85 of the delays taken
+out (run: frame-order run). A delay cell stays
 where its removal would join pins over more than 500 um, unless its own
 output net spans 100 um at most, since its driver would otherwise drive
 the cell's wire. On the ninth pass this ended at 2.953 ns. On the eighth,

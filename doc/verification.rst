@@ -227,7 +227,7 @@ register and drives bits 63:51 as 0, and the structure check lists those
 check proved every point with no random runs. On the final netlists of
 both revisions of the present RTL it proves 80 of 80 outputs, 4,719 of 4,719
 registers' next states, 4,656 registers' clocks and edges and their resets
-and sets, and 515 of 515 macro inputs, with no random runs (run: frame-order
+and sets, and 515 of 515 macro inputs, with no random runs (run: skew-floor
 run). The bench (16 of 16 items), coverage (3 of 3) and mutants (2 of 2,
 with the three survivors below) pass on the present RTL in the same run.
 

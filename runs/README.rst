@@ -631,6 +631,26 @@ flops, without the macros. A dash marks a figure that the run did not reach.
      - clean
      - 293,683
      - frame-order run
+   * - skew floor: trim stage's floor follows the latest sink it can reach
+     - both revisions' sign-off (stepping failed: slew 0.763 ns on the
+       net behind ``scan_in[1]``'s port buffer)
+     - 0.368
+     - 0
+     - 0.048
+     - 0
+     - clean
+     - 293,689
+     - skew-floor run
+   * - skew floor: stepping's repeater in front of a held driver's loads
+     - both revisions' sign-off (base open on die area; own clock check
+       pending: clk insertion 3.059 ns)
+     - 0.368
+     - 0
+     - 0.048
+     - 0
+     - clean
+     - 293,689
+     - skew-floor run
 
 Records
 -------
@@ -666,3 +686,4 @@ Records
    2026-12-24-reproduction-run
    2026-12-24-clock-margins
    2026-12-24-frame-order-run
+   2026-12-24-skew-floor-run

@@ -10,7 +10,7 @@ per cycle at 83.3 MHz. Settings and status are reached over an 8-bit register
 ring on its own 20 MHz clock. The block is one flat sky130hd design, `drv_top`,
 with ten OpenRAM SRAM macros.
 
-![Routed block of main](runs/images/frame-order-run.png)
+![Routed block of main](runs/images/skew-floor-run.png)
 
 Release 1.0 delivers both revisions (release notes: [Release 1.0](doc/release.rst))
 and stays the release. It is rebuilt from its commit 3d49f3f, whose limits
@@ -21,17 +21,19 @@ present lock fails the lock check. The integration notes give release
 Main builds a later design on release 1.0's outline, power grid and macro
 placement. Its RTL holds two changes since release 1.0, each with its
 reason under RTL freeze, and the locked limits hold the block's 0.5% share
-of the static drop on each rail. In main's last full run (run: frame-order
-run; the layout above), `make signoff` ended in SIGNOFF OPEN for the base,
-with every check passed but the die-area goal, and in SIGNOFF PASS for the
+of the static drop on each rail. In main's last full run (run: skew-floor
+run; the layout above), sign-off ended in SIGNOFF OPEN for the base, with
+every check passed but the die-area goal, and in SIGNOFF PASS for the
 stepping. Sign-off's `rtl` check proved every compare point on both. The
-own clock check misses two caps on both revisions with release 1.0's
-clock-tree settings, which main builds by default: clk insertion 3.102 ns
-on the base and 3.123 ns on the stepping against 3.0 ns, and skew 0.756 ns
-and 0.785 ns against 0.7 ns. Both misses stand in `signoff/pending`, so
-main is not signed off. The trim stage's repeaters on the long trunk and
-band nets leave the sweep engine's plane registers the latest, with no
-delay cell left on their branch to take out.
+own clock check misses the insertion cap on both revisions with release
+1.0's clock-tree settings, which main builds by default: clk insertion
+3.059 ns on the base and 3.086 ns on the stepping against 3.0 ns. The skew,
+0.544 ns and 0.563 ns, meets its cap of 0.7 ns. The miss stands in
+`signoff/pending`, so main is not signed off. The trim stage's repeaters
+on the long trunk and band nets leave the sweep engine's plane registers
+the latest, with no delay cell left on their branch to take out. The trim
+stage keeps the earliest sinks within 0.65 ns of the latest sink that it
+can reach, so the skew holds while the insertion misses.
 
 `FLOW_TREE=split` and `FLOW_TREE=copies` are clock-tree trials towards
 design targets of 2.90 ns of insertion and 0.72 ns of clock transition.
@@ -60,19 +62,19 @@ stand in `signoff/pending` with their figures.
 Figures from sign-off are on extracted parasitics; the flow's are on its
 own estimates. Timing through the SRAMs rests on their typical-only views,
 and power and IR drop on the SRAMs' Liberty power: those are estimates.
-The figures of main are from the frame-order run and those of release 1.0
+The figures of main are from the skew-floor run and those of release 1.0
 from its release run (flow of commit 00b6a23), apart from the die areas of
 the outline study and the outline 4.20 full run.
 
 | Target | Specification | Main | Release 1.0 |
 |---|---|---|---|
 | Frame time, 640 x 480, all passes and solve | at most 1,050,000 cycles | 951,616 cycles (bench `test=workload`) | 951,616 cycles |
-| Size | about 24,500 cells planned, at most 49,000 | 24,629 cells synthesized, 23,454 logic cells at sign-off; 32,095 placed cells (fill, taps and decap aside, diodes included) | 25,022, 23,841 and 32,558 |
-| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.407 ns (sign-off, functional mode); shift mode +15.184 ns | +0.211 ns; +15.446 ns |
+| Size | about 24,500 cells planned, at most 49,000 | 24,629 cells synthesized, 23,454 logic cells at sign-off; 32,091 placed cells (fill, taps and decap aside, diodes included) | 25,022, 23,841 and 32,558 |
+| Core clock setup, ss 1.60 V 100 C, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.368 ns (sign-off, functional mode); shift mode +15.181 ns | +0.211 ns; +15.446 ns |
 | Hold, every corner and mode | met | +0.048 ns at ff_n40C_1v95, +0.349 ns at ss_100C_1v60 (sign-off) | +0.021 ns, +0.247 ns |
 | Ring clock and scan shift | 50 ns | met in both modes at every corner, `scan_en` timed in the shift mode (sign-off) | met |
-| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.102 ns and 0.756 ns over every flop and SRAM clock pin (own check, extracted): both missed; ring_clk 1.208 ns, 0.007 ns | clk 2.952 ns, 0.597 ns; ring_clk 1.177 ns, 0.010 ns |
-| Clock transition | 0.75 ns | 0.585 ns at most (own check); clock pins at most 134.0 ps at tt (sign-off) | 0.727 ns; 139.1 ps |
+| Clock insertion and skew, slow corner | 3.0 ns, 0.7 ns | clk 3.059 ns and 0.544 ns over every flop and SRAM clock pin (own check, extracted): insertion missed; ring_clk 1.208 ns, 0.007 ns | clk 2.952 ns, 0.597 ns; ring_clk 1.177 ns, 0.010 ns |
+| Clock transition | 0.75 ns | 0.631 ns at most (own check); clock pins at most 134.0 ps at tt (sign-off) | 0.727 ns; 139.1 ps |
 | Max transition | 1.5 ns | no pin over at any corner (sign-off) | no pin over |
 | Utilization by the plan's definition | 45% routed | 19.4% | 19.9% |
 | Outline | width about 1.3 times height | die 2,381.9 x 1,841.4 um, aspect 1.29 | the same |
@@ -89,7 +91,7 @@ the outline study and the outline 4.20 full run.
 | Equivalence of the final netlists with the RTL | proved | every point proved on both revisions (sign-off `rtl`) | 156 of 15,248 points on random cycles |
 | Coverage | 90% of lines and branches | 99.35% and 98.80% | 99.35% and 98.80% |
 | Mutants | 85% and 70% in control logic | 100% and 85% (sign-off's draw) | 100% and 85% |
-| Stepping ECO scope | under 4% of instances | 0.76% on the routed base (241 nets over 0.75 ns, 4 hold endpoints under 60 ps at ff) | 0.90% |
+| Stepping ECO scope | under 4% of instances | 0.79% on the routed base (249 nets over 0.75 ns, 5 hold endpoints under 60 ps at ff) | 0.90% |
 
 ## RTL freeze
 
@@ -127,35 +129,38 @@ only the cells that it changed and routes only their nets, each in the
 corridor of the base net that held most of its pins. It then extracts its
 own routed block with sign-off's rules and, in up to four rounds, gives
 each driver of a net over 0.70 ns the strongest cell of its kind or a
-`buf_16` halfway along the net's route, and routes those nets again. In
-main's last full run it left no net over 0.75 ns after four such rounds
-(worst 0.706 ns on its own extraction, at an antenna diode's pin). Its
+`buf_16` halfway along the net's route, and routes those nets again. A
+held driver, such as a port's buffer, gets the `buf_16` in front of its
+loads instead. After the upsizes each round times the block again and
+upsizes the drivers of nets that the larger cells' inputs pushed over
+0.70 ns, up to three stages back. In main's last full run three rounds
+left no net over 0.70 ns on its own extraction (worst 0.700 ns). Its
 sign-off ended in SIGNOFF PASS with 31 checks passed, equivalence with the
 RTL, the frozen items, setup, hold with 60 ps, slew and capacitance at the
 0.75 ns cap, DRC and LVS among them. Its own checks pass apart from the
-pending clock check: 2.95% of the base's instances changed, hold-fix cells
+pending clock check: 2.97% of the base's instances changed, hold-fix cells
 at 0.30% of the cell area, the supply wiring and macros equal to the
-base's, and the base's clock tree at 3.123 ns of insertion, 0.785 ns of
-skew and 0.586 ns of clock transition on the stepping's extraction (run:
-frame-order run). The stepping's package lists every cell that the ECO
+base's, and the base's clock tree at 3.086 ns of insertion, 0.563 ns of
+skew and 0.630 ns of clock transition on the stepping's extraction (run:
+skew-floor run). The stepping's package lists every cell that the ECO
 added, resized or moved (`handoff/drv_eco/drv_eco_changes.csv`).
 
 | Figure | Base at the stepping's limits | Stepping |
 |---|---|---|
-| Setup WNS / TNS, func, ss | +0.407 / 0 ns | +0.752 / 0 ns |
-| Setup WNS / TNS, shift, ss | +15.184 / 0 ns | +15.058 / 0 ns |
-| Hold WNS at ss, 60 ps | +0.329 ns | +0.334 ns |
-| Hold WNS at ff, 60 ps | +0.028 ns | +0.027 ns |
-| Largest transition at ss | 1.243 ns | 0.697 ns at a signal pin (sign-off); 0.586 ns on a clock net (own check) |
-| Nets over 0.75 ns at ss | 241 | 0 |
-| Cells added / resized / moved | | 219 / 457 / 271 (2.95% of 32,095), and 89 antenna diodes |
+| Setup WNS / TNS, func, ss | +0.368 / 0 ns | +0.767 / 0 ns |
+| Setup WNS / TNS, shift, ss | +15.181 / 0 ns | +15.067 / 0 ns |
+| Hold WNS at ss, 60 ps | +0.329 ns | +0.335 ns |
+| Hold WNS at ff, 60 ps | +0.028 ns | +0.028 ns |
+| Largest transition at ss | 1.243 ns | 0.692 ns at a signal pin (sign-off); 0.630 ns on a clock net (own check) |
+| Nets over 0.75 ns at ss | 249 | 0 |
+| Cells added / resized / moved | | 210 / 463 / 279 (2.97% of 32,091), and 87 antenna diodes |
 | Hold-fix cells, share of cell area | | 0.30% |
 
 The base's setup figures are from its sign-off, its hold and transition
 figures from the ECO's timing of the base on its own extraction with 60
 ps of hold uncertainty, and the stepping's from its sign-off. The changed
 cells are the own check's count against the base. Every figure of this
-section is from the frame-order run. Release 1.0's stepping changed 3.04%
+section is from the skew-floor run. Release 1.0's stepping changed 3.04%
 of its base's instances, with hold-fix cells at 0.26% (release notes).
 
 ## Release
@@ -179,7 +184,7 @@ The hand-off package of each revision is in `build/package/` after
 `make signoff`; its abstract, timing models, constraints, change list and
 manifest are kept under `handoff/`, and sign-off's rebuilt check holds
 them equal to the build. The kept files on main are those of main's build
-(run: frame-order run), and release 1.0's are those of its commit. The netlists, GDS and SPEF are listed in the
+(run: skew-floor run), and release 1.0's are those of its commit. The netlists, GDS and SPEF are listed in the
 manifests with their sizes and SHA-256 digests and are rebuilt by
 `make signoff`, since the repository keeps no netlist, layout or
 parasitics.
