@@ -187,9 +187,17 @@ after its start of frame.
 The solve hold is counted from the acceptance of the last beat of pass 1 at
 the port. That beat passes the port register, the frame logic, the skid
 buffer and the pipeline, and 16 cycles later its sums are written and pass
-control has seen the pipeline empty. The solve then takes at most 512 x 92 =
-47,104 cycles and 6 cycles to start and end. The hold therefore lasts at most
-16 + 47,104 + 6 = 47,126 cycles while the output takes every beat.
+control has seen the pipeline empty. A last beat that is held behind another
+hold starts the 16 cycles only when that hold ends. In a frame of one or two
+beats it waits for the 512-cycle clear. At ``WIDTH`` 1 it waits in the port
+buffer for the row spacing of the line before it (15 cycles), and can then
+wait up to 15 cycles more in the skid buffer. The solve then takes at most
+512 x 92 = 47,104 cycles and 6 cycles to start and end. The hold therefore
+lasts at most 16 + 47,104 + 6 = 47,126 cycles while the output takes every
+beat. The frames above, whose last beat waits, stay well below this figure
+because their solve is shorter. A frame one pixel wide has no horizontal
+gradient samples, so a segment takes at most 76 cycles, and in a frame of one
+or two beats at most two segments have weight.
 
 Every stream input is captured in a register at the port, and the frame
 logic works on the registered beat a cycle later, so each of the holds above
