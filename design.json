@@ -35,7 +35,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=cases",
+      "+test=cases +verilator+rand+reset+1",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=malformed",

@@ -74,8 +74,13 @@ Testbench runs
    * - ``test=workload``
      - a 640 by 480 frame through all passes without back-pressure, per-line
        CRC, and the figure ``frame_cycles`` against 1,050,000
-   * - ``test=cases``
-     - every case, with its settings written over the ring
+   * - ``test=cases``, from all ones
+     - every case, with its settings written over the ring. The run starts
+       with every variable that has no initial value at 1 (Verilator's
+       ``+verilator+rand+reset+1``), registers, memory words and nets that
+       nothing drives included, so that a bit of the RTL that nothing drives,
+       or that is read before a reset or a write sets it, can show at the
+       output ports. The other runs start from zeros.
    * - ``test=stalls``, seeds 1 and 2
      - random back-pressure and source gaps
    * - ``test=malformed``
